@@ -135,6 +135,8 @@ packet that is not being dropped. Beat addresses run on by one for each
 stored beat, modulo 512. ``start_valid[k]``, ``start_seq[k]``,
 ``start_beat[k]`` and ``start_seg[k]`` push the start of each data packet
 into the start queue, lane 0 first when two start in one beat.
+``slice_drop[0]`` with ``slice_seq[0]`` also reaches the store, which marks
+that packet as cut.
 
 Checksum path to the backend: ``done_valid[k]``, ``done_seq[k]`` and
 ``done_record[k]`` carry the record of each packet that ends, lane 0 first
@@ -212,7 +214,18 @@ the pointer had passed it when the row was read, so a row read while the
 DMA engine paused inside it is read again before its second beat is used.
 
 The read side sends packets in sequence order. While beats go out it reads
-the row two beats ahead. Each bank of the store keeps a two-entry queue in
+the row two beats ahead. A dropped packet is skipped without a read of its
+own. The ingress marks a packet as cut on the beat that passes the length
+limit, about eight cycles before its record arrives, and the store keeps
+these marks by sequence number. When the beat two ahead falls in a marked
+packet (the second or third after the head), the read goes to the first row
+of the packet after it instead, because the skip takes the cycle in which
+the drop's beats would have gone. A marked head that waits for its record
+with its first beat already in R2 has the next packet's first row read in
+the meantime. For example, with a 104-byte packet queued behind a
+9,600-byte one and followed by a dropped 9,601-byte packet, the packet
+after the drop leaves 2 cycles after the 104-byte packet's last beat.
+Each bank of the store keeps a two-entry queue in
 front of the read side, filled straight from S5 when the bank has caught up
 and from the register files when it lags, so up to two records a cycle can
 be used. The start queue is indexed by sequence number and serves the head

@@ -170,6 +170,8 @@ module cso #(
     .start_seq   (start_seq),
     .start_beat  (start_beat),
     .start_seg   (start_seg),
+    .drop_mark   (slice_drop[0]),
+    .drop_seq    (slice_seq[0]),
     .done_valid  (done_valid),
     .done_seq    (done_seq),
     .done_record (done_record),

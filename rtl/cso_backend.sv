@@ -15,6 +15,8 @@ module cso_backend
   input  logic [1:0][7:0]     start_seq,
   input  logic [1:0][8:0]     start_beat,
   input  logic [1:0][2:0]     start_seg,
+  input  logic                drop_mark,
+  input  logic [7:0]          drop_seq,
   input  logic [1:0]          done_valid,
   input  logic [1:0][7:0]     done_seq,
   input  logic [1:0][127:0]   done_record,
@@ -87,6 +89,9 @@ module cso_backend
   logic [7:0]        start_count;
   logic              queue_valid;
   logic [8:0]        queue_beat;
+  logic [2:0]        after_valid;
+  logic [2:0][8:0]   after_beat;
+  logic [2:0]        marked;
 
   cso_desc_store u_desc_store (
     .clk           (clk),
@@ -104,7 +109,13 @@ module cso_backend
     .record_absent (record_absent),
     .start_count   (start_count),
     .queue_valid   (queue_valid),
-    .queue_beat    (queue_beat)
+    .queue_beat    (queue_beat),
+    .drop_mark     (drop_mark),
+    .drop_seq      (drop_seq),
+    .head_seq      (free_seq),
+    .after_valid   (after_valid),
+    .after_beat    (after_beat),
+    .marked        (marked)
   );
 
   // Read scheduling and beat choice
@@ -136,6 +147,9 @@ module cso_backend
     .start_count   (start_count),
     .queue_valid   (queue_valid),
     .queue_beat    (queue_beat),
+    .after_valid   (after_valid),
+    .after_beat    (after_beat),
+    .marked        (marked),
     .beat_ready    (beat_ready),
     .beat_load     (beat_load),
     .beat_data_load(beat_data_load),

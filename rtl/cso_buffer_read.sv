@@ -3,7 +3,8 @@
 // ahead while beats go out, else the row of the next beat needed, and a
 // staged beat is used only if it was written before the read that staged
 // it. Packets leave in sequence order, two in a beat when the second one's
-// record is ready, and dropped packets are skipped.
+// record is ready, and dropped packets are skipped. Reads look past a
+// packet that is, or may turn out, dropped, so a skip costs no read.
 module cso_buffer_read
   import cso_pkg::*;
 (
@@ -24,6 +25,9 @@ module cso_buffer_read
   input  logic [7:0]             start_count,
   input  logic                   queue_valid,
   input  logic [8:0]             queue_beat,
+  input  logic [2:0]             after_valid,
+  input  logic [2:0][8:0]        after_beat,
+  input  logic [2:0]             marked,
 
   input  logic                   beat_ready,
   output logic                   beat_load,
@@ -338,23 +342,84 @@ module cso_buffer_read
 
   // Read scheduling. While beats go out we read the row two beats ahead,
   // which R2 reaches just as it lands, or one beat ahead when the beat is
-  // sent again for a split. A skip reads the next packet's first row.
-  // Otherwise we read the row of the next beat needed again, which also
-  // picks up a half written since.
+  // sent again for a split. A skip reads the next packet's first row, or
+  // the row after it when that one is staged already. Otherwise we read
+  // the row of the next beat needed again, which also picks up a half
+  // written since.
   logic       repeat_beat;
   logic [9:0] needed;
+  logic [8:0] ahead_step;
+  logic [8:0] ahead_offset;
   logic [9:0] ahead;
+  logic [8:0] landing_row;
+  logic [1:0] landing_fresh;
+  logic       landing_hit;
+  logic [9:0] skip_beat;
 
   assign repeat_beat = first_last & second_same & ~second_join;
   assign needed = pointer + 10'(preloaded | beat_data_load);
-  assign ahead = pointer + (repeat_beat ? 10'd1 : 10'd2);
+  assign ahead_step = repeat_beat ? 9'd1 : 9'd2;
+  assign ahead = pointer + {1'b0, ahead_offset};
   assign expect_emit = pointer_known & packet_valid[0] & ~first_drop & beat_ready & (preloaded | stage_hit);
+
+  // Row that staging holds in the next cycle
+  assign landing_row = read_issued ? read_row_issued : stage_row;
+  assign landing_fresh = read_issued ? fresh : stage_fresh;
+  assign landing_hit = (landing_row == target[9:1]) & landing_fresh[target[0]];
+  assign skip_beat = target + 10'(landing_hit);
+
+  // The beat ahead steps over a dropped packet, the second or the third.
+  // The skip takes the cycle in which the drop's beats would have gone, so
+  // we read the first row of the packet after it, which is then staged by
+  // the time the skip lands on it. The beat before the drop must be staged
+  // already. The drop's first beat is still sent when it holds the end of
+  // the packet before. All offsets count from the pointer.
+  logic       drop_second;
+  logic       drop_third;
+  logic [8:0] head_end;
+  logic [8:0] second_end;
+  logic [8:0] drop_start;
+  logic       drop_shared;
+  logic [8:0] drop_offset;
+  logic [8:0] resume_offset;
+  logic [9:0] next_beat;
+  logic       next_staged;
+  logic       step_over;
+
+  assign drop_second = marked[1] & after_valid[0] & after_valid[1];
+  assign drop_third = ~marked[1] & marked[2] & packet_valid[1] & after_valid[1] & after_valid[2];
+  assign head_end = pointer[8:0] + {1'b0, packet_last[0] - head_count};
+  assign second_end = packet_start[1] + {1'b0, packet_last[1]};
+  assign drop_start = drop_second ? after_beat[0] : after_beat[1];
+  assign drop_shared = drop_second ? (after_beat[0] == head_end) : (after_beat[1] == second_end);
+  assign drop_offset = drop_start - pointer[8:0] + 9'(drop_shared);
+  assign resume_offset = (drop_second ? after_beat[1] : after_beat[2]) - pointer[8:0];
+  assign next_beat = pointer + 10'd1;
+  assign next_staged = (landing_row == next_beat[9:1]) & landing_fresh[next_beat[0]];
+  assign step_over = (drop_second | drop_third) & (drop_offset != 9'd0) & (drop_offset <= ahead_step)
+                   & ((drop_offset == 9'd1) | next_staged);
+  assign ahead_offset = step_over ? resume_offset : ahead_step;
+
+  // While a head that the ingress has cut waits for its record with its
+  // first beat in R2, we read the next packet's first row, so the skip
+  // lands on a staged row.
+  logic       second_start_known;
+  logic [8:0] second_start;
+  logic       look_second;
+  logic [9:0] second_target;
+
+  assign second_start_known = packet_valid[1] | after_valid[0];
+  assign second_start = packet_valid[1] ? packet_start[1] : after_beat[0];
+  assign look_second = pointer_known & preloaded & ~packet_valid[0] & marked[0] & second_start_known;
+  assign second_target = pointer + {1'b0, second_start - pointer[8:0]};
 
   always_comb begin
     if (skip & next_start_known) begin
-      read_row_next = {target[9], next_start[8:1]};
+      read_row_next = skip_beat[9:1];
     end else if (expect_emit) begin
       read_row_next = ahead[9:1];
+    end else if (look_second) begin
+      read_row_next = second_target[9:1];
     end else begin
       read_row_next = needed[9:1];
     end

@@ -3,7 +3,9 @@
 // two-entry queue of its next records for the read side, filled straight
 // from the checksum path when the bank has caught up and from the register
 // files when it lags. The start queue holds the first beat of each packet
-// whose record has not yet arrived.
+// whose record has not yet arrived. By sequence number it also gives the
+// starts of the three packets after the head, and which packets from the
+// head on the ingress has cut as oversize, long before their records come.
 module cso_desc_store
   import cso_pkg::*;
 (
@@ -26,7 +28,14 @@ module cso_desc_store
 
   output logic [7:0]          start_count,
   output logic                queue_valid,
-  output logic [8:0]          queue_beat
+  output logic [8:0]          queue_beat,
+
+  input  logic                drop_mark,
+  input  logic [7:0]          drop_seq,
+  input  logic [7:0]          head_seq,
+  output logic [2:0]          after_valid,
+  output logic [2:0][8:0]     after_beat,
+  output logic [2:0]          marked
 );
 
   // Start queue, indexed by sequence number
@@ -60,6 +69,37 @@ module cso_desc_store
   assign done_next = done_count + 8'd1;
   assign queue_valid = arriving ? (start_count != done_next) : (start_count != done_count);
   assign queue_beat = arriving ? start_queue[done_next[4:0]] : start_queue[done_count[4:0]];
+
+  // Packets cut by the ingress, marked from the first beat it drops
+  logic [31:0] dropped;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropped <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (start_valid[k]) begin
+          dropped[start_seq[k][4:0]] <= 1'b0;
+        end
+      end
+      if (drop_mark) begin
+        dropped[drop_seq[4:0]] <= 1'b1;
+      end
+    end
+  end
+
+  // Packets after the head. An entry is good while its packet has started
+  // and no later packet has taken its place.
+  for (genvar k = 0; k < 3; k++) begin : gen_after
+    logic [7:0] after_seq;
+    logic [7:0] started;
+
+    assign after_seq = head_seq + 8'(k + 1);
+    assign started = start_count - after_seq;
+    assign after_valid[k] = (started != 8'd0) & (started <= 8'd32);
+    assign after_beat[k] = start_queue[after_seq[4:0]];
+    assign marked[k] = dropped[5'(head_seq[4:0] + 5'(k))];
+  end
 
   // Two banks by sequence parity
   for (genvar b = 0; b < 2; b++) begin : gen_bank
