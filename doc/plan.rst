@@ -135,8 +135,9 @@ packet that is not being dropped. Beat addresses run on by one for each
 stored beat, modulo 512. ``start_valid[k]``, ``start_seq[k]``,
 ``start_beat[k]`` and ``start_seg[k]`` push the start of each data packet
 into the start queue, lane 0 first when two start in one beat.
-``slice_drop[0]`` with ``slice_seq[0]`` also reaches the store, which marks
-that packet as cut.
+``start_shared[k]`` is set when the start's beat also holds the end of a
+data packet that is kept. ``slice_drop[0]`` with ``slice_seq[0]`` also
+reaches the store, which marks that packet as cut.
 
 Checksum path to the backend: ``done_valid[k]``, ``done_seq[k]`` and
 ``done_record[k]`` carry the record of each packet that ends, lane 0 first
@@ -220,7 +221,9 @@ limit, about eight cycles before its record arrives, and the store keeps
 these marks by sequence number. When the beat two ahead falls in a marked
 packet (the second or third after the head), the read goes to the first row
 of the packet after it instead, because the skip takes the cycle in which
-the drop's beats would have gone. A marked head that waits for its record
+the drop's beats would have gone. The drop's first beat is still sent when
+its start is shared, and this comes from the start queue rather than from
+the records, which arrive too late in the cycle for the macro address. A marked head that waits for its record
 with its first beat already in R2 has the next packet's first row read in
 the meantime. For example, with a 104-byte packet queued behind a
 9,600-byte one and followed by a dropped 9,601-byte packet, the packet

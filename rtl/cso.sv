@@ -71,6 +71,7 @@ module cso #(
   logic [1:0][7:0]   start_seq;
   logic [1:0][8:0]   start_beat;
   logic [1:0][2:0]   start_seg;
+  logic [1:0]        start_shared;
   logic [1:0]        slice_valid;
   logic [1:0][2:0]   slice_first;
   logic [1:0][2:0]   slice_last;
@@ -107,6 +108,7 @@ module cso #(
     .start_seq         (start_seq),
     .start_beat        (start_beat),
     .start_seg         (start_seg),
+    .start_shared      (start_shared),
     .slice_valid       (slice_valid),
     .slice_first       (slice_first),
     .slice_last        (slice_last),
@@ -170,6 +172,7 @@ module cso #(
     .start_seq   (start_seq),
     .start_beat  (start_beat),
     .start_seg   (start_seg),
+    .start_shared(start_shared),
     .drop_mark   (slice_drop[0]),
     .drop_seq    (slice_seq[0]),
     .done_valid  (done_valid),

@@ -15,6 +15,7 @@ module cso_backend
   input  logic [1:0][7:0]     start_seq,
   input  logic [1:0][8:0]     start_beat,
   input  logic [1:0][2:0]     start_seg,
+  input  logic [1:0]          start_shared,
   input  logic                drop_mark,
   input  logic [7:0]          drop_seq,
   input  logic [1:0]          done_valid,
@@ -91,6 +92,7 @@ module cso_backend
   logic [8:0]        queue_beat;
   logic [2:0]        after_valid;
   logic [2:0][8:0]   after_beat;
+  logic [1:0]        after_shared;
   logic [2:0]        marked;
 
   cso_desc_store u_desc_store (
@@ -110,11 +112,13 @@ module cso_backend
     .start_count   (start_count),
     .queue_valid   (queue_valid),
     .queue_beat    (queue_beat),
+    .start_shared  (start_shared),
     .drop_mark     (drop_mark),
     .drop_seq      (drop_seq),
     .head_seq      (free_seq),
     .after_valid   (after_valid),
     .after_beat    (after_beat),
+    .after_shared  (after_shared),
     .marked        (marked)
   );
 
@@ -149,6 +153,7 @@ module cso_backend
     .queue_beat    (queue_beat),
     .after_valid   (after_valid),
     .after_beat    (after_beat),
+    .after_shared  (after_shared),
     .marked        (marked),
     .beat_ready    (beat_ready),
     .beat_load     (beat_load),

@@ -27,6 +27,7 @@ module cso_buffer_read
   input  logic [8:0]             queue_beat,
   input  logic [2:0]             after_valid,
   input  logic [2:0][8:0]        after_beat,
+  input  logic [1:0]             after_shared,
   input  logic [2:0]             marked,
 
   input  logic                   beat_ready,
@@ -376,8 +377,6 @@ module cso_buffer_read
   // the packet before. All offsets count from the pointer.
   logic       drop_second;
   logic       drop_third;
-  logic [8:0] head_end;
-  logic [8:0] second_end;
   logic [8:0] drop_start;
   logic       drop_shared;
   logic [8:0] drop_offset;
@@ -387,11 +386,9 @@ module cso_buffer_read
   logic       step_over;
 
   assign drop_second = marked[1] & after_valid[0] & after_valid[1];
-  assign drop_third = ~marked[1] & marked[2] & packet_valid[1] & after_valid[1] & after_valid[2];
-  assign head_end = pointer[8:0] + {1'b0, packet_last[0] - head_count};
-  assign second_end = packet_start[1] + {1'b0, packet_last[1]};
+  assign drop_third = ~marked[1] & marked[2] & after_valid[1] & after_valid[2];
   assign drop_start = drop_second ? after_beat[0] : after_beat[1];
-  assign drop_shared = drop_second ? (after_beat[0] == head_end) : (after_beat[1] == second_end);
+  assign drop_shared = drop_second ? after_shared[0] : after_shared[1];
   assign drop_offset = drop_start - pointer[8:0] + 9'(drop_shared);
   assign resume_offset = (drop_second ? after_beat[1] : after_beat[2]) - pointer[8:0];
   assign next_beat = pointer + 10'd1;

@@ -30,22 +30,27 @@ module cso_desc_store
   output logic                queue_valid,
   output logic [8:0]          queue_beat,
 
+  input  logic [1:0]          start_shared,
   input  logic                drop_mark,
   input  logic [7:0]          drop_seq,
   input  logic [7:0]          head_seq,
   output logic [2:0]          after_valid,
   output logic [2:0][8:0]     after_beat,
+  output logic [1:0]          after_shared,
   output logic [2:0]          marked
 );
 
-  // Start queue, indexed by sequence number
+  // Start queue, indexed by sequence number. A start is shared when its
+  // beat also holds the end of a packet that is sent.
   logic [31:0][8:0] start_queue;
+  logic [31:0]      start_shares;
   logic [7:0]       done_count;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (start_valid[k]) begin
         start_queue[start_seq[k][4:0]] <= start_beat[k];
+        start_shares[start_seq[k][4:0]] <= start_shared[k];
       end
     end
   end
@@ -99,6 +104,10 @@ module cso_desc_store
     assign after_valid[k] = (started != 8'd0) & (started <= 8'd32);
     assign after_beat[k] = start_queue[after_seq[4:0]];
     assign marked[k] = dropped[5'(head_seq[4:0] + 5'(k))];
+
+    if (k < 2) begin : gen_shared
+      assign after_shared[k] = start_shares[after_seq[4:0]];
+    end
   end
 
   // Two banks by sequence parity

@@ -29,6 +29,7 @@ module cso_ingress
   output logic [1:0][7:0]       start_seq,
   output logic [1:0][8:0]       start_beat,
   output logic [1:0][2:0]       start_seg,
+  output logic [1:0]            start_shared,
 
   output logic [1:0]            slice_valid,
   output logic [1:0][2:0]       slice_first,
@@ -465,6 +466,8 @@ module cso_ingress
     start_seq[0] <= next_seq;
     start_seq[1] <= next_seq + 8'd1;
     start_seg[0] <= new_packet[0] ? first[0] : first[1];
+    start_shared[0] <= ~new_packet[0] & data_slice[0] & ~drop[0];
+    start_shared[1] <= data_slice[0];
     slice_first <= first;
     slice_last <= last;
     slice_empty <= empty;
