@@ -441,7 +441,8 @@ third), so the ECO moves pins and reroutes without moving these flops.
      - North, western third
    * - Tx out, abort, counters
      - 587
-     - South, segment m's pins under column m
+     - South, segment m's pins under column m, the handshake and abort
+       west of segment 0
    * - Rx in
      - 560
      - South, middle third, between segments 3 and 4

@@ -271,13 +271,17 @@ for {set segment 0} {$segment < 8} {incr segment} {
   }
 }
 
-# Handshake beside segment 3, then Rx in up to segment 4's pins; the
-# counters under the descriptor store
+# Handshake west of segment 0, because tx_rst_n gates tx_out_valid and
+# tx_out_abort at once and comes from the west edge
+lassign [lindex $channels 0] channel_left channel_right
+place_pin_group {tx_out_valid tx_out_ready tx_out_abort} south [expr {$channel_left - 1.0}] [expr {$channel_left - 0.2}] $pin_layers_north_south
+
+# Rx in from beside segment 3 up to segment 4's pins; the counters under
+# the descriptor store
 lassign [lindex $channels 1] channel_left channel_right
 set rx_in_low [expr {$channel_right + 1.0}]
 lassign [lindex $channels 2] channel_left channel_right
 set rx_in_high [expr {$channel_left - 1.0}]
-place_pin_group {tx_out_valid tx_out_ready tx_out_abort} south [expr {$rx_in_low - 0.8}] [expr {$rx_in_low}] $pin_layers_north_south
 
 set rx_order {}
 foreach bus {rx_in_data rx_in_sideband} {
@@ -300,13 +304,14 @@ switch $rx_out_third {
   east {place_pin_group $rx_out north [expr {2 * $third + 1.0}] [expr {$die_width - 1.0}] $pin_layers_north_south}
 }
 
-# Clocks, resets and scan: west edge above the macro row, chain k's ports
-# side by side from the south up
-set west {}
+# Clocks, resets and scan: west edge above the macro row, from the south
+# up. tx_rst_n comes first, nearest the Tx out handshake, and chain k's
+# ports stand side by side.
+set west {tx_rst_n}
 for {set k 0} {$k < 8} {incr k} {
   lappend west "scan_in\[$k\]" "scan_out\[$k\]"
 }
-lappend west scan_en scan_mode tx_rst_n tx_clk rx_clk rx_rst_n
+lappend west scan_en scan_mode tx_clk rx_clk rx_rst_n
 for {set k 8} {$k < 16} {incr k} {
   lappend west "scan_in\[$k\]" "scan_out\[$k\]"
 }
