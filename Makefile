@@ -82,18 +82,19 @@ $(BUILD)/signoff-early/pass: $(call sum,$(PLACED_DEF) constraints/$(TOP)_func.sd
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(@D)
 	touch $@
 
-# Sources, bench and mutants
+# Sources, bench, coverage and mutants
 design-check:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out $(BUILD)/signoff-design
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-design
 
 # What CI runs on every landing
 check: tools-present design-check ci-flow equivalence early floorplan-check own-checks own-checks-faults
 
-# Full sign-off, from the routed layout. Our own checks run even when the
-# command fails, so that every run records their figures.
+# Full sign-off, from the routed layout, with its figures added to
+# runs/signoff.csv. Our own checks run even when the command fails, so that
+# every run records their figures.
 signoff: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
-	$(SIGNOFF_RUN) || status=1; \
+	$(SIGNOFF_RUN) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory own-checks-faults CHECK_LAYOUT_DEF=$(FINAL_DEF) || status=1; \
 	exit $$status
