@@ -401,6 +401,17 @@ macros are clocked with the flops that feed them.
 Both macros have a typical Liberty view only, so all twelve carry a 10%
 derate, and every figure that rests on them is an estimate.
 
+RTL freeze
+----------
+
+The RTL froze at commit f34d691, the backend change that keeps a dropped
+packet from costing a read. From then on an RTL change needs a reason from
+a report, a review or a failing test, named in its commit. At freeze the
+die is 225.4 by 151.2 um (34,080 um2) and the core 223.2 by 149.0 um
+(33,271 um2), which gives the 52.1% utilization measured at placement in
+route-2, 9,864 um2 of cells and taps in the 18,917 um2 that the macros and
+their halos leave free.
+
 Floorplan
 ---------
 
@@ -457,18 +468,142 @@ The die is set from the synthesized cell area. The floorplan script adds
 the area that the scan flops bring (SDFH against DFFHQN), the growth seen in
 placement (about 5%) and the taps, divides by 0.52, adds the macros with
 their 1 um halos (14,355 um2), and takes a 1.5:1 rectangle of that area.
-For the netlist of route-1 (see the runs records) the cells needed about
-9,650 um2 at placement, and the core came out at 222.2 by 148.2 um inside a
-die of 224.4 by 150.4 um. The macro row with its halos is about 220.5 um
+For the frozen RTL (run route-2 in the runs records) the cells needed
+9,776 um2 at placement, and the core came out at 223.2 by 149.0 um inside a
+die of 225.4 by 151.2 um. The macro row with its halos is about 220.5 um
 wide, so it fits with little to spare, and the cells, not the row, set the
-width. Placement measured 51.9% utilization.
+width. Placement measured 52.1% utilization.
 
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 rails, M5 straps over the macros to reach their M4
-supply pins, and an M8 and M9 mesh joined to the rails by via stacks.
-Signals use M1 to M7 only. The static drop is judged with feed points on M9
-at the chip's bump pitch, which we take as 50 um for each rail, with 3 mW
-for each buffer macro and 1.5 mW for each register-file macro, and must stay
-within 3% on each rail.
+The grid has M1 and M2 rails, M5 straps that also reach the macros' M4
+supply pins, and an M8 and M9 mesh joined to the M5 straps by via stacks.
+Signals use M1 to M7 only. The static drop must stay within 3% of 0.7 V,
+21 mV, on each rail, at the workload's power with 3 mW added to each buffer
+macro and 1.5 mW to each register file. That power is about 112 mW at TT
+(an estimate, since the macros have a typical view only), and the twelve
+macros draw about 78 mW of it. Each register file draws 7.35 mW (10.5 mA)
+from 281 um2, about 26 W/mm2, against 4.3 W/mm2 over a buffer macro and
+under 2 W/mm2 over the logic, so the east end of the macro row sizes the
+grid.
+
+The chip has a bump for each rail every 50 um in x and in y, with VSS
+staggered from VDD by 25 um in both. We take that array centred on the
+die, which puts 15 VDD bumps (x = 12.7 + 50i um, y = 13.1 + 50j um) and 12
+VSS bumps (x = 37.7 + 50i um, y = 38.1 + 50j um) on the block. Two VDD bumps
+stand over the register files at x = 212.7 um, and two VSS bumps stand 5 to
+25 um west of them at x = 187.7 um. Each bump is a pad of 16 um that joins
+every M9 strap of its net under it, so the drop analysis feeds each net at
+points every 1.6 um along those straps (360 for VDD, 330 for VSS on the frozen die).
+``signoff/feed_points.tcl`` writes them from the floorplan DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 14 18 26
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch, each net (um)
+     - Feeds
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+     - cells
+   * - M5, core
+     - vertical
+     - 0.12
+     - 5.4
+     - rails, buffer macros
+   * - M5, over register files
+     - vertical
+     - 0.216
+     - 2.16
+     - register files
+   * - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - M5 stacks
+   * - M9
+     - vertical
+     - 1.6
+     - 5.4
+     - M8, bump pads
+
+M8 and M9 carry no signals, so their straps are as dense as the rules
+allow. Long straps on these layers must stand 1 um apart and may be at most
+2 um wide, so one net can cover at most a third of either layer. At 1.6 um
+every 5.4 um a net covers 30%, and its straps read 0.40 x 5.4 / 1.6 = 1.35
+ohm/sq along their direction, where a 20 um pitch read 5 ohm/sq. A 16 um
+pad always covers two or three straps of its net.
+
+The dense M8 also cuts the M5 segment between two stacks of one net from
+20 um to 5.4 um, and the drop along a segment fed at both ends grows with
+the square of its length. Over a register file (37 uA/um2) a 0.216 um strap
+(2.14 ohm/um) every 2.16 um carries 81 uA for each micron of its length,
+so its drop is 81 uA/um x 2.14 ohm/um x (5.4 um)^2 / 8 = 0.6 mV. By the
+same estimate the old single 0.12 um strap, fed every 20 um, dropped about
+60 mV there. Four
+straps of each net cross every register file, whose M4 pins run across its
+full width every 1.536 um. Over the buffer macros and the logic the 0.12 um
+straps every 5.4 um are kept.
+
+A stack from M5 to M8 passes V5, V6 and V7, with pads on M6 and M7 as tall
+as its cut array. M6 may be at most 640 nm tall (rule M6.W.2), so each
+array is held to five rows at a cut pitch of 0.114 um, which gives a 510 nm
+pad. That cut pitch, and the same between M8 and M9, keeps the V6 and V8
+spacing rules. A stack on a 0.12 um strap has 5 cuts in each via layer (5.6
+ohm), and one on a 0.216 um strap 10 (2.8 ohm). A register file has about
+24 stacks of each net, 0.12 ohm together, or 1.2 mV at its 10.5 mA.
+
+The router's drop analysis of the routed layout shows where the worst drop
+lies. Each figure below is how much the worst drop falls when one group of
+layers is made nearly free of resistance. The groups interact, so the
+figures don't add up to the total:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layers
+     - VDD (mV)
+     - VSS (mV)
+   * - M9
+     - 2.1
+     - 5.2
+   * - M8
+     - 0.9
+     - 4.8
+   * - V8
+     - 0.3
+     - 1.4
+   * - V5 to V7
+     - 1.5
+     - 1.4
+   * - M5
+     - 3.0
+     - 3.4
+   * - V4
+     - 0.4
+     - 0.1
+   * - M1 to M4, V1 to V3
+     - 1.6
+     - 1.5
+   * - Worst drop
+     - 8.9
+     - 13.4
+
+The sign-off reads 8.6 mV (1.23%) on VDD at a cell in the channel of the
+fourth buffer pair and 13.0 mV (1.85%) on VSS at the register file in the
+south-east corner, about 30 um from the nearest VSS bump (runs record
+"Power grid").
+
+The mesh costs no signal tracks. The core's M5 straps take about 7% of M5's
+tracks, as before. Over the four register files the denser M5 straps take
+about 27% of M5's tracks, and signals crossing them use M6 and M7. Each
+stack leaves a pad of 0.05 to 0.17 by 0.51 um on M6 and on M7, about 2,400
+in all, where the old grid had 622 pads of 1.54 um. The global router's
+capacity fell by 0.8% on M5, 1.2% on M6 and 0.7% on M7.

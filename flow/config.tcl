@@ -81,9 +81,12 @@ set rail_width 0.018
 set core_strap_layer M5
 set core_strap_width 0.12
 set core_strap_pitch 5.4
+set store_strap_width 0.216
+set store_strap_pitch 2.16
 set mesh_width 1.6
-set mesh_pitch 20.0
+set mesh_pitch 5.4
 set upper_cut_pitch 0.114
+set stack_cut_rows 5
 set pin_layer_supply M9
 
 # Routing layers

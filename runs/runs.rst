@@ -78,6 +78,36 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 136 (M6.W.2)
      - 10,131.3
      - First whole sign-off run
+   * - grid-1
+     - after f9cf5fc
+     - GDS
+     - +12.8
+     - 0
+     - +6.4
+     - 0
+     - 0 (router)
+     - 10,088.2
+     - Power grid
+   * - grid-swap
+     - after f9cf5fc
+     - routing, on route-1's placement
+     - +46.4
+     - 0
+     - +7.9
+     - 0
+     - 0 (router)
+     - 10,129.0
+     - Power grid
+   * - signoff-grid-1
+     - after f9cf5fc
+     - sign-off ir, drc, grid, routing, slack, electrical
+     - +16.9
+     - 0
+     - +4.9
+     - 0
+     - 0 beyond stock classes
+     - 10,088.2
+     - Power grid
    * - mutants-1
      - 355d5c5
      - bench mutants (copy)
