@@ -3,7 +3,11 @@ Runs
 
 One row for each run that decided something. Slack is at SS for setup and
 at FF for hold, on ``tx_clk``, in the flow's own reports unless the row
-says sign-off. Area is the standard-cell area without taps and fill.
+says sign-off. Area is the standard-cell area without taps and fill. The
+Record column names the title of the record in this folder.
+``signoff.csv`` holds the main figures of the last whole sign-off run, as
+the sign-off command wrote them with ``--record`` (signoff-3), for its
+record check to compare later runs with.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +112,56 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0 beyond stock classes
      - 10,088.2
      - Power grid
+   * - place-3
+     - b82d13a
+     - placement
+     - -51.5
+     - -1,373.4
+     - not run
+     - 0
+     - not run
+     - 9,763.5
+     - Latency after a dropped packet
+   * - route-2
+     - 6884d60
+     - GDS
+     - +20.1
+     - 0
+     - +4.9
+     - 0
+     - 0 (router)
+     - 10,296.7
+     - Latency after a dropped packet
+   * - signoff-2
+     - 6884d60
+     - whole sign-off (partial)
+     - +22.9
+     - 0
+     - +4.5
+     - 0
+     - 132 (M6.W.2)
+     - 10,296.7
+     - Whole sign-off of the frozen RTL
+   * - route-3
+     - 52ee29f
+     - GDS
+     - +16.5
+     - 0
+     - +4.9
+     - 0
+     - 0 (router)
+     - 10,388.4
+     - Whole sign-off of the frozen RTL
+   * - signoff-3
+     - 52ee29f
+     - whole sign-off, SIGNOFF PASS
+     - +25.8
+     - 0
+     - +4.5
+     - 0
+     - 0 beyond stock classes
+     - 10,388.4
+     - Whole sign-off of the frozen RTL
    * - mutants-1
      - 355d5c5
      - bench mutants (copy)

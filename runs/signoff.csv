@@ -1,0 +1,18 @@
+name,figure,value
+cso,bench_latency_cycles,11
+cso,bench_steady_end_ns,4145.6
+cso,bench_steady_start_ns,291.2
+cso,bench_throughput_gbps,544.1
+cso,cell_area_um2,10388.4
+cso,core_area_um2,33271.1
+cso,die_area_um2,34079.9
+cso,excepted_endpoints,1042
+cso,exceptions,8
+cso,hold_slack_ns,0.004517
+cso,max_delays_ns,1.941
+cso,period_ns,0.941
+cso,power_mw,112.351
+cso,setup_slack_ns,0.02578
+cso,synth_cells,59155
+cso,timed_endpoints,49484
+cso,wire_length_um,678385
