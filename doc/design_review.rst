@@ -141,14 +141,14 @@ has run and passed on the design as it stands.
 Status
 ------
 
-At commit a10815b every bench run named above passes except
-``test=errors``, on the RTL in Verilator (sign-off bench check) and in the
-simulator. Rows 1 to 4, 6, 7, 9, 10, 12, 14, 15 and 16 are therefore
-covered and closed. Row 5 is closed by placement at SS (+56.3 ps on
-``tx_clk`` in route-1), and row 13 by the flow's hold at FF in route-1
-(+5.1 ps, 3,897 hold buffers), which the sign-off command's own timing has
-still to confirm. Row 11 stays open because ``test=errors`` fails, though on
-the latency of the packet after a dropped one and not on a bad offset, and
-row 8 stays open for the same run at every ``SUM_ENGINES``. For row 3 the
-``tx_out_ready`` paths met at placement with the 375 ps budget; the 470 ps
-of revision B is checked at the ECO.
+At commit f34d691, the frozen RTL, every bench run named above passes on
+the RTL, on the synthesized netlist and on the routed netlist (run
+signoff-3), and at ``SUM_ENGINES`` 2, 3 and 4 in the simulator. Rows 1 to
+4, 6 to 12 and 14 to 16 are therefore covered and closed. Row 5 is closed
+by placement at SS (+46.5 ps on ``tx_clk`` in route-3), and row 13 by the
+sign-off command's hold at FF on route-3 (+4.5 ps). For row 3 the
+``tx_out_ready`` paths meet the 375 ps budget with 150.1 ps to spare at SS
+in the flow's timing of route-3, which leaves about 55 ps under revision
+B's 470 ps. That, and the path from ``tx_rst_n`` to ``tx_out_valid`` (66.6
+ps to spare at SS under the 395 ps output delay, so about 28 ps short under
+revision B's 490 ps), is taken up at the ECO.

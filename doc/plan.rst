@@ -559,8 +559,8 @@ spacing rules. A stack on a 0.12 um strap has 5 cuts in each via layer (5.6
 ohm), and one on a 0.216 um strap 10 (2.8 ohm). A register file has about
 24 stacks of each net, 0.12 ohm together, or 1.2 mV at its 10.5 mA.
 
-The router's drop analysis of the routed layout shows where the worst drop
-lies. Each figure below is how much the worst drop falls when one group of
+The router's drop analysis of the routed layout (run grid-1, on the RTL
+before freeze) shows where the worst drop lies. Each figure below is how much the worst drop falls when one group of
 layers is made nearly free of resistance. The groups interact, so the
 figures don't add up to the total:
 
@@ -596,10 +596,10 @@ figures don't add up to the total:
      - 8.9
      - 13.4
 
-The sign-off reads 8.6 mV (1.23%) on VDD at a cell in the channel of the
-fourth buffer pair and 13.0 mV (1.85%) on VSS at the register file in the
-south-east corner, about 30 um from the nearest VSS bump (runs record
-"Power grid").
+On the frozen RTL the sign-off reads 10.5 mV (1.50%) on VDD at a cell in
+the channel of the fourth buffer pair and 13.2 mV (1.89%) on VSS at the
+register file in the south-east corner, about 30 um from the nearest VSS
+bump (run signoff-3, runs record "Whole sign-off of the frozen RTL").
 
 The mesh costs no signal tracks. The core's M5 straps take about 7% of M5's
 tracks, as before. Over the four register files the denser M5 straps take

@@ -221,11 +221,10 @@ Not run
 -------
 
 On grid-1 the floorplan check (42 of 42) and the sign-off command's early
-run on the placed DEF passed. The whole sign-off was not run on it, so
-LVS, antennas, gate-level simulation, equivalence, clocks and the other
-timing checks stand on route-1 only. Nor were the rest of ``make check``
-(the equivalence of the placed netlist among it) or our own scan,
-four-state and SLVT checks run on grid-1, and the README still quotes
-signoff-1. The DRC deck ran on 74 of the 368
-windows, and the whole-GDS count above covers M6.W.2 alone. The drop rows and
-the M6.W.2 row leave ``signoff/pending``, since nothing fails under them.
+run on the placed DEF passed. The whole sign-off was not run on grid-1 but
+on route-3, which carries this grid with the frozen RTL (signoff-3, see
+"Whole sign-off of the frozen RTL"): drop 1.50% on VDD and 1.89% on VSS,
+no M6.W.2 marker. The DRC deck ran on 74 of the 368 windows, and the
+whole-GDS count above covers M6.W.2 alone. The scripts of the flow's own
+drop analysis and of the whole-GDS count were working scripts and are not
+kept in the repository.
