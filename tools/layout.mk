@@ -1,6 +1,6 @@
-# Layout stages for the Makefile: floorplan, placement, clock trees, routing, GDS, checks, picture
+# Layout stages for the Makefile: floorplan, placement, clock trees, routing, GDS, hand-off views, checks, picture
 
-.PHONY: cts route gds floorplan-check floorplan-check-faults layout-picture
+.PHONY: cts route gds handoff floorplan-check floorplan-check-faults layout-picture
 
 # Content stamps as in the Makefile, which may define them after this file
 sum ?= $(patsubst %,$(BUILD)/sums/%.sha256,$(1))
@@ -28,6 +28,8 @@ SHIFT_SDC := constraints/$(TOP)_shift.sdc
 CTS_DEF := $(BUILD)/4_cts.def
 ROUTED_DEF := $(BUILD)/5_route.def
 FINAL_NETLIST := $(BUILD)/6_final.v
+FINAL_DB := $(BUILD)/6_final.odb
+FINAL_SPEF := $(BUILD)/6_final.spef
 
 # Clock trees and routing take eight threads, as placement does
 LATE_PNR = $(PLACE_PNR)
@@ -66,11 +68,11 @@ $(CTS_DEF): $(call sum,$(PLACED_DEF) $(LAYOUT_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS))
 # Global route, repair, detailed route, fill and the final netlist
 route: $(FINAL_DEF)
 
-$(ROUTED_DEF) $(FINAL_DEF) $(FINAL_NETLIST) &: $(call sum,$(CTS_DEF) $(LAYOUT_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS))
+$(ROUTED_DEF) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_DB) $(FINAL_SPEF) &: $(call sum,$(CTS_DEF) $(LAYOUT_SDC) $(SHIFT_SDC) $(ROUTE_SCRIPTS))
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(LAYOUT_ENV) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) $(LATE_PNR) -log $(BUILD)/logs/5_route.log flow/route.tcl > /dev/null \
 	    || { tail -20 $(BUILD)/logs/5_route.log; exit 1; }
-	CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final.spef CLOCK_REPORT=$(BUILD)/reports/6_final_clocks.rpt \
+	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_REPORT=$(BUILD)/reports/6_final_clocks.rpt \
 	    SDC=$(LAYOUT_SDC) $(PNR) -log $(BUILD)/logs/6_final_clocks.log flow/clock_report.tcl > /dev/null \
 	    || { tail -20 $(BUILD)/logs/6_final_clocks.log; exit 1; }
 	@grep -h "GRT-9011\|^route:" $(BUILD)/logs/5_route.log
@@ -83,6 +85,54 @@ $(FINAL_GDS): $(call sum,$(FINAL_DEF) flow/stream_gds.py)
 	$(KLAYOUT_PYTHON) flow/stream_gds.py $(FINAL_DEF) $@ > $(BUILD)/logs/6_gds.log 2>&1 \
 	    || { tail -5 $(BUILD)/logs/6_gds.log; exit 1; }
 	@grep -h "^stream:" $(BUILD)/logs/6_gds.log
+
+# Hand-off views for chip integration
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SCRIPTS := flow/config.tcl flow/setup.tcl flow/handoff.tcl
+# The timing views come from the functional SDC without the port driver,
+# since the model would otherwise count the clock port's driver into every arc
+MODEL_SDC := $(BUILD)/$(TOP)_func_model.sdc
+HANDOFF_SDCS := $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
+                 $(HANDOFF_SDCS)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(TOP).gds: $(call sum,$(FINAL_GDS))
+	@mkdir -p $(@D)
+	cp $(FINAL_GDS) $@
+
+$(HANDOFF)/$(TOP).v: $(call sum,$(FINAL_NETLIST))
+	@mkdir -p $(@D)
+	cp $(FINAL_NETLIST) $@
+
+$(HANDOFF)/$(TOP).spef: $(call sum,$(FINAL_SPEF))
+	@mkdir -p $(@D)
+	cp $(FINAL_SPEF) $@
+
+$(HANDOFF_SDCS): $(HANDOFF)/%.sdc: $(call sum,constraints/%.sdc)
+	@mkdir -p $(@D)
+	cp constraints/$*.sdc $@
+
+$(MODEL_SDC): $(call sum,$(LAYOUT_SDC))
+	sed '/^set_driving_cell /d' $(LAYOUT_SDC) > $@
+	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell"; exit 1; }
+
+$(HANDOFF)/$(TOP).lef: $(call sum,$(FINAL_DB) $(LAYOUT_SDC) $(HANDOFF_SCRIPTS))
+	@mkdir -p $(@D) $(BUILD)/logs
+	RESULTS_DIR=$(BUILD) SDC=$(LAYOUT_SDC) HANDOFF_VIEW=abstract HANDOFF_OUT=$@ \
+	    $(PNR) -log $(BUILD)/logs/7_handoff_abstract.log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/logs/7_handoff_abstract.log; exit 1; }
+	@grep -h "^handoff:" $(BUILD)/logs/7_handoff_abstract.log
+
+# One session for each corner
+$(HANDOFF)/$(TOP)_%.lib: $(call sum,$(FINAL_DB) $(FINAL_SPEF) $(MODEL_SDC) $(HANDOFF_SCRIPTS))
+	@mkdir -p $(@D) $(BUILD)/logs
+	RESULTS_DIR=$(BUILD) SDC=$(MODEL_SDC) HANDOFF_VIEW=$* HANDOFF_OUT=$@ HANDOFF_SPEF=$(FINAL_SPEF) \
+	    $(PNR) -log $(BUILD)/logs/7_handoff_$*.log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/logs/7_handoff_$*.log; exit 1; }
+	@grep -h "^handoff:" $(BUILD)/logs/7_handoff_$*.log
 
 # Floorplan and scan targets on the placed layout
 floorplan-check: $(call sum,$(PLACED_DEF) tests/check_floorplan.tcl flow/config.tcl)
