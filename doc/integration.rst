@@ -88,11 +88,62 @@ the bumps adds to this, so the chip's budget must leave room for it. Signals
 use M1 to M7 only, so the chip may route over the block on M8 and M9 only
 where its own grid allows.
 
-Deliverables
-------------
+Hand-off views
+--------------
 
-For each revision: the GDS, a LEF abstract, Liberty views at SS, TT and FF,
-the final netlist, SPEF and the SDC of each mode, built by ``make handoff``.
-The ECO's count of changed instances is in its run record. All figures that
-rest on the SRAM macros use their typical-only views with a 10% derate and
-are estimates.
+``make handoff`` builds the views below into ``build/cso/handoff/`` from the
+routed block, and builds the block first where it is missing or out of date.
+The views are of revision A, since the revision-B ECO is not started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Content
+   * - ``cso.gds``
+     - The layout. The twelve macros are empty cells, because the kit has no
+       layout for them, and the chip's GDS merge must supply them
+   * - ``cso.lef``
+     - Abstract of the 225.396 by 151.2 um outline, with the 2,427 signal
+       pins on M4 to M7 where the layout has them, obstructions on every
+       layer, and ``VDD`` and ``VSS`` as the M9 straps
+   * - ``cso_slow.lib``
+     - Timing model at SS, 0.63 V, 100 C
+   * - ``cso_typical.lib``
+     - Timing model at TT, 0.70 V, 25 C
+   * - ``cso_fast.lib``
+     - Timing model at FF, 0.77 V, 0 C
+   * - ``cso.v``
+     - Routed netlist, without fill cells
+   * - ``cso.spef``
+     - Extracted parasitics of the routed layout
+   * - ``cso_func.sdc``, ``cso_shift.sdc``
+     - Constraints of the functional and scan shift modes
+
+Each timing model is written from the routed layout and its SPEF in a session
+that loads its own corner alone. With several corners loaded, the fast model
+would take the slow corner's clock-to-output and hide hold misses at the top.
+The models are written from the functional SDC less its ``set_driving_cell``
+line, because the model would otherwise count the clock port's driver into
+every arc (about 14 ps at SS). They describe the functional mode only.
+
+The models hold setup and hold checks at the inputs and clock-to-output arcs
+at the outputs, all against the ``tx_clk`` or ``rx_clk`` pin, with the
+block's own clock insertion delay inside them. The clock-to-output arcs carry
+no OCV derate, so the chip's derate on cell delays covers them as it covers
+any cell. The checks at the inputs keep the block's derate (5%, and 10% on
+the macros) and leave out clock uncertainty, which the chip's own SDC adds.
+
+Both memory macros have a typical view only, so the slow and fast models use
+it too. Figures that rest on paths through the macros are therefore
+estimates.
+
+The chip places ``cso`` from the LEF, times the top against the three models,
+and merges the GDS. The models are a summary, so the chip's final timing
+should also be run flat, with ``cso.v`` and ``cso.spef`` read into the
+block's instance (``read_spef -path``). The two SDCs are the block's own, and
+give the budgets it was closed to in each mode. They take those budgets from
+the mean clock arrival at the registers through the Tcl helper that the
+sign-off command installs, so a timer that reads them must be able to source
+it.
