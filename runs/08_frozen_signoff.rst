@@ -11,6 +11,12 @@ and frozen, antenna, rebuilt, levels, faults and record not applicable
 with it). signoff-2 ran the same command on route-2, which had the old
 grid, and failed only the static drop and M6.W.2.
 
+``make signoff THREADS=6`` then rebuilt the block in a clean clone of
+commit a494fc9, ran the command and our own checks in 49 min 37 s, and gave
+SIGNOFF PASS with 27 checks passed (lock was not applicable there, having
+no locked copy to compare with) and a ``runs/signoff.csv`` equal to
+signoff-3's, figure for figure. Our own checks passed as below.
+
 Verdict lines
 -------------
 
