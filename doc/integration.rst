@@ -144,6 +144,6 @@ and merges the GDS. The models are a summary, so the chip's final timing
 should also be run flat, with ``cso.v`` and ``cso.spef`` read into the
 block's instance (``read_spef -path``). The two SDCs are the block's own, and
 give the budgets it was closed to in each mode. They take those budgets from
-the mean clock arrival at the registers through the Tcl helper that the
+the mean clock arrival at the registers through the Tcl procedures that the
 sign-off command installs, so a timer that reads them must be able to source
 it.
