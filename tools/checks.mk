@@ -27,8 +27,10 @@ POPPY_FLAGS_OWN := --timescale 1ns/1ps --build-threads $(THREADS) --threads 1 --
 POPPY_GATES = $(POPPY) sim $(POPPY_FLAGS_OWN) -nospecify
 POPPY_RTL = $(POPPY) sim $(POPPY_FLAGS_OWN)
 
-# Layout netlist with the scan outputs kept
-$(OWN_DIR)/%.v: $(BUILD)/%.def tests/scan_netlist.tcl flow/config.tcl
+# Layout netlist with the scan outputs kept, from the layout's own folder
+CHECK_DEF_DIR ?= $(BUILD)
+
+$(OWN_DIR)/%.v: $(CHECK_DEF_DIR)/%.def tests/scan_netlist.tcl flow/config.tcl
 	@mkdir -p $(@D)
 	@LAYOUT_DEF=$< NETLIST_OUT=$@ $(PNR) -log $(OWN_DIR)/$*_netlist.log tests/scan_netlist.tcl > /dev/null \
 	    || { tail -5 $(OWN_DIR)/$*_netlist.log; exit 1; }

@@ -17,6 +17,8 @@ SIGNOFF_DIR := $(abspath $(dir $(realpath $(shell command -v $(SIGNOFF))))..)
 # Synthesis
 SYNTH = SIGNOFF_DIR=$(SIGNOFF_DIR) $(GATESYN) tools/synth.tcl out $(BUILD) sum_engines $(SUM_ENGINES)
 SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+# The estimate line of the synthesis log
+SYNTH_SUMMARY = grep -h "FLOW-040" $(BUILD)/logs/1_synth.log
 
 # Layout, run by the rules of tools/layout.mk
 PNR = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
@@ -41,6 +43,7 @@ space := $(subst x, ,x)
 
 # Sign-off
 SIGNOFF_RUN = $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS)
+SIGNOFF_RUN_REVB = $(SIGNOFF) run signoff/$(TOP)_revb.toml -j $(THREADS)
 
 # The tools that the build needs, checked before CI starts
 tools-present:

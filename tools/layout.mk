@@ -1,6 +1,6 @@
 # Layout stages for the Makefile: floorplan, placement, clock trees, routing, GDS, hand-off views, checks, picture
 
-.PHONY: cts route gds handoff floorplan-check floorplan-check-faults layout-picture
+.PHONY: cts route gds eco handoff floorplan-check floorplan-check-revb floorplan-check-faults layout-picture
 
 # Content stamps as in the Makefile, which may define them after this file
 sum ?= $(patsubst %,$(BUILD)/sums/%.sha256,$(1))
@@ -86,53 +86,97 @@ $(FINAL_GDS): $(call sum,$(FINAL_DEF) flow/stream_gds.py)
 	    || { tail -5 $(BUILD)/logs/6_gds.log; exit 1; }
 	@grep -h "^stream:" $(BUILD)/logs/6_gds.log
 
-# Hand-off views for chip integration
-HANDOFF := $(BUILD)/handoff
+# Revision B: the ECO script on revision A's routed layout, and its GDS
+REVB_BUILD := build/$(TOP)_revb
+REVB_SDC := constraints/$(TOP)_revb_func.sdc
+ECO_SCRIPTS := flow/config.tcl flow/setup.tcl flow/eco.tcl flow/eco_paths.tcl flow/report.tcl flow/clock_report.tcl \
+               $(LAYOUT_OPTIONS)
+REVB_FINAL_DEF := $(REVB_BUILD)/6_final.def
+REVB_FINAL_GDS := $(REVB_BUILD)/6_final.gds
+REVB_FINAL_DB := $(REVB_BUILD)/6_final.odb
+REVB_FINAL_SPEF := $(REVB_BUILD)/6_final.spef
+REVB_FINAL_NETLIST := $(REVB_BUILD)/6_final.v
+
+eco: $(REVB_FINAL_DEF)
+
+$(REVB_FINAL_DEF) $(REVB_FINAL_NETLIST) $(REVB_FINAL_DB) $(REVB_FINAL_SPEF) &: \
+        $(call sum,$(FINAL_DB) $(FINAL_SPEF) $(REVB_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS))
+	@mkdir -p $(REVB_BUILD)/logs $(REVB_BUILD)/reports
+	RESULTS_DIR=$(REVB_BUILD) REPORTS_DIR=$(REVB_BUILD)/reports START_DB=$(FINAL_DB) START_SPEF=$(FINAL_SPEF) \
+	    SDC=$(REVB_SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) \
+	    $(LATE_PNR) -log $(REVB_BUILD)/logs/7_eco.log flow/eco.tcl > /dev/null \
+	    || { tail -20 $(REVB_BUILD)/logs/7_eco.log; exit 1; }
+	CLOCK_DB=$(REVB_FINAL_DB) CLOCK_SPEF=$(REVB_FINAL_SPEF) CLOCK_REPORT=$(REVB_BUILD)/reports/6_final_clocks.rpt \
+	    SDC=$(REVB_SDC) $(PNR) -log $(REVB_BUILD)/logs/6_final_clocks.log flow/clock_report.tcl > /dev/null \
+	    || { tail -20 $(REVB_BUILD)/logs/6_final_clocks.log; exit 1; }
+	@grep -h "^eco:" $(REVB_BUILD)/logs/7_eco.log
+	@cat $(REVB_BUILD)/reports/6_final.rpt $(REVB_BUILD)/reports/6_final_clocks.rpt
+
+$(REVB_FINAL_GDS): $(call sum,$(REVB_FINAL_DEF) flow/stream_gds.py)
+	$(KLAYOUT_PYTHON) flow/stream_gds.py $(REVB_FINAL_DEF) $@ > $(REVB_BUILD)/logs/6_gds.log 2>&1 \
+	    || { tail -5 $(REVB_BUILD)/logs/6_gds.log; exit 1; }
+	@grep -h "^stream:" $(REVB_BUILD)/logs/6_gds.log
+
+# Hand-off views for chip integration, of each revision from its routed
+# layout, in its build folder's handoff/
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SCRIPTS := flow/config.tcl flow/setup.tcl flow/handoff.tcl
-# The timing views come from the functional SDC without the port driver,
-# since the model would otherwise count the clock port's driver into every arc
-MODEL_SDC := $(BUILD)/$(TOP)_func_model.sdc
-HANDOFF_SDCS := $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .v .spef .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
-                 $(HANDOFF_SDCS)
+
+# $(1) build folder, $(2) functional SDC. The timing views come from the
+# functional SDC without the port driver, since the model would otherwise
+# count the clock port's driver into every arc.
+define handoff_views
+$(1)/handoff/$(TOP).gds: $$(call sum,$(1)/6_final.gds)
+	@mkdir -p $$(@D)
+	cp $(1)/6_final.gds $$@
+
+$(1)/handoff/$(TOP).v: $$(call sum,$(1)/6_final.v)
+	@mkdir -p $$(@D)
+	cp $(1)/6_final.v $$@
+
+$(1)/handoff/$(TOP).spef: $$(call sum,$(1)/6_final.spef)
+	@mkdir -p $$(@D)
+	cp $(1)/6_final.spef $$@
+
+$(1)/handoff/$(notdir $(2)) $(1)/handoff/$(notdir $(SHIFT_SDC)): $(1)/handoff/%.sdc: $$(call sum,constraints/%.sdc)
+	@mkdir -p $$(@D)
+	cp constraints/$$*.sdc $$@
+
+$(1)/$(TOP)_func_model.sdc: $$(call sum,$(2))
+	sed '/^set_driving_cell /d' $(2) > $$@
+	@! grep -q set_driving_cell $$@ || { echo "$$@ still sets a driving cell"; exit 1; }
+
+$(1)/handoff/$(TOP).lef: $$(call sum,$(1)/6_final.odb $(2) $(HANDOFF_SCRIPTS))
+	@mkdir -p $$(@D) $(1)/logs
+	RESULTS_DIR=$(1) SDC=$(2) HANDOFF_VIEW=abstract HANDOFF_OUT=$$@ \
+	    $$(PNR) -log $(1)/logs/7_handoff_abstract.log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(1)/logs/7_handoff_abstract.log; exit 1; }
+	@grep -h "^handoff:" $(1)/logs/7_handoff_abstract.log
+
+# One session for each corner
+$(1)/handoff/$(TOP)_%.lib: $$(call sum,$(1)/6_final.odb $(1)/6_final.spef $(1)/$(TOP)_func_model.sdc $(HANDOFF_SCRIPTS))
+	@mkdir -p $$(@D) $(1)/logs
+	RESULTS_DIR=$(1) SDC=$(1)/$(TOP)_func_model.sdc HANDOFF_VIEW=$$* HANDOFF_OUT=$$@ HANDOFF_SPEF=$(1)/6_final.spef \
+	    $$(PNR) -log $(1)/logs/7_handoff_$$*.log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(1)/logs/7_handoff_$$*.log; exit 1; }
+	@grep -h "^handoff:" $(1)/logs/7_handoff_$$*.log
+endef
+
+handoff_files = $(addprefix $(1)/handoff/$(TOP),.gds .v .spef .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
+                $(1)/handoff/$(notdir $(2)) $(1)/handoff/$(notdir $(SHIFT_SDC))
+
+$(eval $(call handoff_views,$(BUILD),$(LAYOUT_SDC)))
+$(eval $(call handoff_views,$(REVB_BUILD),$(REVB_SDC)))
+
+# Revision B's views carry the ECO's instance-change count
+HANDOFF_VIEWS := $(call handoff_files,$(BUILD),$(LAYOUT_SDC)) $(call handoff_files,$(REVB_BUILD),$(REVB_SDC)) \
+                 $(REVB_BUILD)/handoff/eco_changes.txt
 
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/$(TOP).gds: $(call sum,$(FINAL_GDS))
+$(REVB_BUILD)/handoff/eco_changes.txt: $(REVB_BUILD)/eco_changes.txt
 	@mkdir -p $(@D)
-	cp $(FINAL_GDS) $@
-
-$(HANDOFF)/$(TOP).v: $(call sum,$(FINAL_NETLIST))
-	@mkdir -p $(@D)
-	cp $(FINAL_NETLIST) $@
-
-$(HANDOFF)/$(TOP).spef: $(call sum,$(FINAL_SPEF))
-	@mkdir -p $(@D)
-	cp $(FINAL_SPEF) $@
-
-$(HANDOFF_SDCS): $(HANDOFF)/%.sdc: $(call sum,constraints/%.sdc)
-	@mkdir -p $(@D)
-	cp constraints/$*.sdc $@
-
-$(MODEL_SDC): $(call sum,$(LAYOUT_SDC))
-	sed '/^set_driving_cell /d' $(LAYOUT_SDC) > $@
-	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell"; exit 1; }
-
-$(HANDOFF)/$(TOP).lef: $(call sum,$(FINAL_DB) $(LAYOUT_SDC) $(HANDOFF_SCRIPTS))
-	@mkdir -p $(@D) $(BUILD)/logs
-	RESULTS_DIR=$(BUILD) SDC=$(LAYOUT_SDC) HANDOFF_VIEW=abstract HANDOFF_OUT=$@ \
-	    $(PNR) -log $(BUILD)/logs/7_handoff_abstract.log flow/handoff.tcl > /dev/null \
-	    || { tail -20 $(BUILD)/logs/7_handoff_abstract.log; exit 1; }
-	@grep -h "^handoff:" $(BUILD)/logs/7_handoff_abstract.log
-
-# One session for each corner
-$(HANDOFF)/$(TOP)_%.lib: $(call sum,$(FINAL_DB) $(FINAL_SPEF) $(MODEL_SDC) $(HANDOFF_SCRIPTS))
-	@mkdir -p $(@D) $(BUILD)/logs
-	RESULTS_DIR=$(BUILD) SDC=$(MODEL_SDC) HANDOFF_VIEW=$* HANDOFF_OUT=$@ HANDOFF_SPEF=$(FINAL_SPEF) \
-	    $(PNR) -log $(BUILD)/logs/7_handoff_$*.log flow/handoff.tcl > /dev/null \
-	    || { tail -20 $(BUILD)/logs/7_handoff_$*.log; exit 1; }
-	@grep -h "^handoff:" $(BUILD)/logs/7_handoff_$*.log
+	cp $< $@
 
 # Floorplan and scan targets on the placed layout
 floorplan-check: $(call sum,$(PLACED_DEF) tests/check_floorplan.tcl flow/config.tcl)
@@ -154,6 +198,13 @@ floorplan-check-faults: $(call sum,$(PLACED_DEF) tests/check_floorplan.tcl tests
 	@for name in $(FLOORPLAN_FAULTS); do \
 	    grep -q "^FAIL $$name:" $(BUILD)/logs/check_floorplan_faults.log || { echo "fault $$name not found"; exit 1; }; \
 	done
+
+# Revision B's pin sides on its routed layout
+floorplan-check-revb: $(call sum,$(REVB_FINAL_DEF) tests/check_floorplan.tcl flow/config.tcl)
+	@mkdir -p $(REVB_BUILD)/logs
+	@CHECK_DEF=$(REVB_FINAL_DEF) RX_OUT_THIRD=east $(PNR) -log $(REVB_BUILD)/logs/check_floorplan.log \
+	    tests/check_floorplan.tcl > /dev/null; \
+	    status=$$?; grep -h "^PASS\|^FAIL\|^check_floorplan:" $(REVB_BUILD)/logs/check_floorplan.log; exit $$status
 
 # Picture of the placed layout
 layout-picture: $(LAYOUT_PICTURE)
