@@ -94,3 +94,9 @@ min = 544.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# Outline at the specification's 52% utilization, fixed at RTL freeze
+# (225.4 x 151.2 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 34100
