@@ -198,6 +198,9 @@ floorplan-check-faults: $(call sum,$(PLACED_DEF) tests/check_floorplan.tcl tests
 	@for name in $(FLOORPLAN_FAULTS); do \
 	    grep -q "^FAIL $$name:" $(BUILD)/logs/check_floorplan_faults.log || { echo "fault $$name not found"; exit 1; }; \
 	done
+	@! CHECK_DEF=$(PLACED_DEF) RX_OUT_THIRD=east $(PNR) -log $(BUILD)/logs/check_floorplan_east.log \
+	    tests/check_floorplan.tcl > /dev/null || { echo "revision B's pin sides passed revision A's layout"; exit 1; }
+	@grep -h "^FAIL pins_rx_out:" $(BUILD)/logs/check_floorplan_east.log
 
 # Revision B's pin sides on its routed layout
 floorplan-check-revb: $(call sum,$(REVB_FINAL_DEF) tests/check_floorplan.tcl flow/config.tcl)
