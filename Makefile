@@ -12,7 +12,8 @@ PLACED_DEF := $(BUILD)/3_place.def
 FINAL_DEF := $(BUILD)/6_final.def
 FINAL_GDS := $(BUILD)/6_final.gds
 
-.PHONY: synth floorplan place ci-flow equivalence early signoff check design-check tools-present FORCE
+.PHONY: synth floorplan place ci-flow equivalence early early-revb signoff own-checks-revb eco-changes eco-changes-faults \
+        check design-check tools-present FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps: a stage reruns when the sum of an input changes, whatever its date
@@ -40,7 +41,7 @@ $(BUILD)/1_synth.v: $(call sum,design.json $(RTL_FILES) tools/synth.tcl constrai
 	@mkdir -p $(BUILD)/logs
 	$(SYNTH) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
 	cp constraints/$(TOP)_func.sdc $(BUILD)/1_synth.sdc
-	@grep -h "FLOW-040" $(BUILD)/logs/1_synth.log
+	@$(SYNTH_SUMMARY)
 
 # Layout, from tools/layout.mk
 floorplan: $(FLOORPLAN_DEF)
@@ -82,19 +83,77 @@ $(BUILD)/signoff-early/pass: $(call sum,$(PLACED_DEF) constraints/$(TOP)_func.sd
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(@D)
 	touch $@
 
+# Revision B's constraints on the placed layout that its ECO starts from
+early-revb: $(BUILD)/signoff-early-revb/pass
+
+$(BUILD)/signoff-early-revb/pass: $(call sum,$(PLACED_DEF) $(REVB_SDC) constraints/$(TOP)_shift.sdc \
+                                       signoff/$(TOP)_revb.toml signoff/$(TOP)_revb.limits.toml signoff/pending)
+	$(SIGNOFF_RUN_REVB) --early $(PLACED_DEF) --out $(@D)
+	touch $@
+
 # Sources, bench, coverage and mutants
 design-check:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-design
 
 # What CI runs on every landing
-check: tools-present design-check ci-flow equivalence early floorplan-check own-checks own-checks-faults
+check: tools-present design-check ci-flow equivalence early early-revb floorplan-check own-checks own-checks-faults \
+       eco-changes-faults
 
-# Full sign-off, from the routed layout, with its figures added to
-# runs/signoff.csv. Our own checks run even when the command fails, so that
-# every run records their figures.
-signoff: $(FINAL_DEF) $(FINAL_GDS)
+# Full sign-off of both revisions, from their routed layouts, with their
+# figures added to runs/signoff.csv. Our own checks run even when the command
+# fails, so that every run records their figures.
+REVB_OWN = OWN_DIR=build/own-checks-revb CHECK_DEF_DIR=$(REVB_BUILD) CHECK_LAYOUT_DEF=$(REVB_FINAL_DEF) \
+           FOURSTATE_GATES=6_final
+
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
 	status=0; \
 	$(SIGNOFF_RUN) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory own-checks-faults CHECK_LAYOUT_DEF=$(FINAL_DEF) || status=1; \
+	$(SIGNOFF_RUN_REVB) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks-revb || status=1; \
 	exit $$status
+
+# Revision B's own checks: scan shift, four-state and SLVT share on its routed
+# netlist, its pin sides, and the instances that the ECO changed
+own-checks-revb: $(REVB_FINAL_DEF)
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(REVB_OWN) || status=1; \
+	$(MAKE) --no-print-directory floorplan-check-revb || status=1; \
+	$(MAKE) --no-print-directory eco-changes || status=1; \
+	exit $$status
+
+# Instances that the ECO added, removed, resized or moved, against revision
+# A's total; the count goes with revision B's hand-off views
+ECO_LIMIT_PCT := 3
+ECO_CHANGES := $(REVB_BUILD)/eco_changes.txt
+
+eco-changes: $(ECO_CHANGES)
+
+$(ECO_CHANGES): tests/eco_changes.py $(FINAL_DEF) $(REVB_FINAL_DEF)
+	@python3 tests/eco_changes.py --before $(FINAL_DEF) --after $(REVB_FINAL_DEF) --limit-pct $(ECO_LIMIT_PCT) --out $@
+
+# The count on hand-made layouts: the good pairs must pass, and every bad
+# input must fail, a change of exactly the limit and a moved tap among them
+ECO_CASES := tests/cases/eco_changes
+ECO_GOOD_CASES := $(ECO_CASES)_before.def:3 $(ECO_CASES)_under.def:3
+ECO_BAD_CASES := $(ECO_CASES)_over.def:3 $(ECO_CASES)_over.def:20 $(ECO_CASES)_over.def:50 $(ECO_CASES)_garbled.def:3 \
+                 $(ECO_CASES)_miscount.def:3 $(ECO_CASES)_unterminated.def:3 $(ECO_CASES)_cut.def:3 \
+                 $(ECO_CASES)_no_components.def:3 tests/cases:3
+
+eco-changes-faults: tests/eco_changes.py $(wildcard $(ECO_CASES)_*.def)
+	@mkdir -p $(BUILD)/eco-faults
+	@log=$(BUILD)/eco-faults/eco_changes.log; \
+	for case in $(ECO_GOOD_CASES); do \
+	    python3 tests/eco_changes.py --before $(ECO_CASES)_before.def --after $${case%:*} \
+	        --limit-pct $${case##*:} > $$log \
+	        || { cat $$log; echo "eco_changes_faults: FAIL $$case did not pass"; exit 1; }; \
+	done; \
+	for case in $(ECO_BAD_CASES); do \
+	    if python3 tests/eco_changes.py --before $(ECO_CASES)_before.def --after $${case%:*} \
+	        --limit-pct $${case##*:} > $$log; then \
+	        cat $$log; echo "eco_changes_faults: FAIL $$case passed"; exit 1; \
+	    fi; \
+	    echo "$$case: $$(head -1 $$log)"; \
+	done; \
+	echo "eco_changes_faults: PASS $(words $(ECO_GOOD_CASES)) good pairs pass, $(words $(ECO_BAD_CASES)) bad inputs fail"

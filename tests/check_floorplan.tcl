@@ -286,6 +286,10 @@ proc check_group {name pattern edge low high} {
 
 check_group pins_tx_in {tx_in_*} north 0 $third
 check_group pins_tx_out {tx_out_*} south 0 $die_width
+# Revision B's layout is checked with RX_OUT_THIRD=east
+if {[info exists ::env(RX_OUT_THIRD)]} {
+  set rx_out_third $::env(RX_OUT_THIRD)
+}
 switch $rx_out_third {
   middle {check_group pins_rx_out {rx_out_*} north $third [expr {2 * $third}]}
   east {check_group pins_rx_out {rx_out_*} north [expr {2 * $third}] $die_width}

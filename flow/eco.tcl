@@ -1,0 +1,403 @@
+# Revision B: timing ECO on revision A's routed database
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/config.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set start_db $::env(START_DB)
+set timing_corners {slow fast}
+set ::clock_tree_built 1
+source $flow_dir/setup.tcl
+read_modes
+
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Sizing, buffering and cloning only. The logic, the registers and the clock
+# gates stay as revision A has them.
+set_opt_config -keep_logic 1 -copy_registers off
+set repair_options {-skip_remap -skip_last_gasp -skip_placing_again -copy_registers off -few_cells -skip_size_down}
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc inputs_of {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+# A reset synchronizer's output mux: forward from its second stage through
+# buffers and inverters to the first gate with several inputs
+proc sync_mux {synchronizer} {
+  foreach inst [$::block getInsts] {
+    if {[string match "$synchronizer.second_stage*" [$inst getName]]} {
+      set cell $inst
+    }
+  }
+  while {1} {
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set cell [$iterm getInst]
+      }
+    }
+    if {[llength [inputs_of $cell]] > 1} {
+      return $cell
+    }
+  }
+}
+
+# Back from an input pin through buffers and inverters: the cell whose input
+# is on the target net, or NULL
+proc chain_head {iterm target} {
+  while {[$iterm getNet] ne "NULL"} {
+    if {[$iterm getNet] eq $target} {
+      return [$iterm getInst]
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL" || [llength [inputs_of [$driver getInst]]] != 1} {
+      return NULL
+    }
+    set iterm [lindex [inputs_of [$driver getInst]] 0]
+  }
+  return NULL
+}
+
+# Revision A's layout under revision B's constraints
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $::env(START_SPEF)
+}
+set stage 7_eco_start
+source $flow_dir/report.tcl
+source $flow_dir/eco_paths.tcl
+
+# Start state, by instance
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Exits to the eastern third of the north edge, spread as revision A spreads
+# them over the middle third and in the same order
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set third [expr {$die_width / 3.0}]
+set low [expr {2 * $third + 1.0}]
+set high [expr {$die_width - 1.0}]
+
+set exits {}
+foreach bus {rx_out_data rx_out_sideband} {
+  set found {}
+  foreach term [$block getBTerms] {
+    if {[regexp "^${bus}\\\[(\[0-9\]+)\\\]$" [$term getName] -> index]} {
+      lappend found [list $index [$term getName]]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $found] {
+    lappend exits [lindex $entry 1]
+  }
+}
+
+suppress_message PPL 70
+set step [expr {($high - $low) / double([llength $exits])}]
+set moved_nets {}
+for {set i 0} {$i < [llength $exits]} {incr i} {
+  set port [lindex $exits $i]
+  set along [expr {$low + ($i + 0.5) * $step}]
+  place_pin -pin_name $port -layer [lindex $pin_layers_north_south [expr {$i % 2}]] \
+    -location [list $along $die_height] -force_to_die_boundary
+  lappend moved_nets [[$block findBTerm $port] getNet]
+}
+puts "eco: [llength $exits] exits placed from [format %.1f $low] to [format %.1f $high] um"
+
+# Each exit's port buffer, and the gate that feeds it where there is one,
+# goes under its new pin. Left where they were, they would hang 75 um of
+# wire on every exit.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set core [$block getCoreArea]
+set top_row [expr {[microns [$core yMax]] - $row_height}]
+set moved {}
+foreach net $moved_nets {
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set buffer [$iterm getInst]
+    set here [list $buffer]
+    foreach input [$buffer getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach source [[$input getNet] getITerms] {
+        set gate [$source getInst]
+        if {[$source isOutputSignal] && ![[$gate getMaster] isSequential] && [llength [[$input getNet] getITerms]] == 2} {
+          lappend here $gate
+        }
+      }
+    }
+    foreach inst $here {
+      $inst setLocation [to_dbu [expr {$x - [microns [[$inst getMaster] getWidth]] / 2.0}]] [to_dbu $top_row]
+      lappend moved $inst
+    }
+  }
+}
+set moved [lsort -unique $moved]
+puts "eco: [llength $moved] port buffers and gates moved under the exits"
+
+# A buffer whose loads have all moved follows them to their middle. The
+# sideband gates have one each for every eight exits.
+set followers {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {[lsearch -exact $moved $buffer] >= 0 || [lsearch -exact $followers $buffer] >= 0 || [llength [inputs_of $buffer]] != 1} {
+      continue
+    }
+    set loads {}
+    set away 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [$load getInst]
+        if {[lsearch -exact $moved [$load getInst]] < 0} {
+          incr away
+        }
+      }
+    }
+    if {$away == 0} {
+      set x 0
+      set y 0
+      foreach load $loads {
+        lassign [$load getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+      lappend followers $buffer
+    }
+  }
+}
+set moved [concat $moved $followers]
+puts "eco: [llength $followers] buffers moved to the middle of their loads"
+
+# Tx reset to the Tx out handshake. The synchronizer's output mux stands
+# beside the synchronizer, 40 um from the tx_rst_n pin, so the path to
+# tx_out_valid and tx_out_abort runs there and back. A copy of the mux and of
+# the inverter ahead of it goes beside the pin's buffer and takes over the
+# branch to the handshake pins; the original keeps every other load.
+set mux [sync_mux u_tx_reset_sync]
+set reset_port_net [[$block findBTerm tx_rst_n] getNet]
+foreach iterm [inputs_of $mux] {
+  set driver [driver_of [$iterm getNet]]
+  if {$driver ne "NULL" && [llength [inputs_of [$driver getInst]]] == 1} {
+    set inverter [$driver getInst]
+    set inverter_input [lindex [inputs_of $inverter] 0]
+    set pin_buffer [[driver_of [$inverter_input getNet]] getInst]
+    if {[lsearch -exact [lmap load [$reset_port_net getITerms] {$load getInst}] $pin_buffer] >= 0} {
+      set reset_input $iterm
+      break
+    }
+  }
+}
+foreach iterm [$mux getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set mux_net [$iterm getNet]
+  }
+}
+
+set valid_buffer [[driver_of [[$block findBTerm tx_out_valid] getNet]] getInst]
+set valid_gate [[driver_of [[lindex [inputs_of $valid_buffer] 0] getNet]] getInst]
+set branch NULL
+foreach iterm [inputs_of $valid_gate] {
+  set head [chain_head $iterm $mux_net]
+  if {$head ne "NULL"} {
+    set branch $head
+  }
+}
+if {$branch eq "NULL"} {
+  error "no branch from [$mux getName] to tx_out_valid"
+}
+
+set near [$pin_buffer getLocation]
+set inverter_copy [odb::dbInst_create $block [$inverter getMaster] eco_tx_reset_inverter]
+set inverted [odb::dbNet_create $block eco_tx_reset_inverted]
+[$inverter_copy findITerm [[$inverter_input getMTerm] getName]] connect [$inverter_input getNet]
+foreach iterm [$inverter_copy getITerms] {
+  if {[$iterm isOutputSignal]} {
+    $iterm connect $inverted
+  }
+}
+set mux_copy [odb::dbInst_create $block [$mux getMaster] eco_tx_reset_mux]
+set handshake_reset [odb::dbNet_create $block eco_tx_reset_handshake]
+foreach iterm [$mux getITerms] {
+  set copy_iterm [$mux_copy findITerm [[$iterm getMTerm] getName]]
+  if {$iterm eq $reset_input} {
+    $copy_iterm connect $inverted
+  } elseif {[$iterm isOutputSignal]} {
+    $copy_iterm connect $handshake_reset
+  } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    $copy_iterm connect [$iterm getNet]
+  }
+}
+foreach iterm [inputs_of $branch] {
+  if {[$iterm getNet] eq $mux_net} {
+    $iterm disconnect
+    $iterm connect $handshake_reset
+  }
+}
+foreach inst [list $inverter_copy $mux_copy $branch] {
+  $inst setLocation {*}$near
+  $inst setPlacementStatus PLACED
+  lappend moved $inst
+}
+puts "eco: [$mux getName] and [$inverter getName] copied beside [$pin_buffer getName], [$branch getName] moved there"
+
+# Rx reset to the sideband exits. The rx_rst_n net carries a hold cell for
+# the synchronizer's reset pins, which scan shift times against rx_clk, and
+# the output mux reads the reset after it. The mux's reset inputs move ahead
+# of the hold cell, since the path to the exits needs no hold delay.
+set rx_mux [sync_mux u_rx_reset_sync]
+set rx_reset_net [[$block findBTerm rx_rst_n] getNet]
+set ahead NULL
+foreach iterm [inputs_of $rx_mux] {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && $net ne $rx_reset_net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [llength [inputs_of [$driver getInst]]] != 1} {
+      break
+    }
+    if {[lsearch -exact $hold_cells [[[$driver getInst] getMaster] getName]] >= 0} {
+      set ahead [[lindex [inputs_of [$driver getInst]] 0] getNet]
+    }
+    set net [[lindex [inputs_of [$driver getInst]] 0] getNet]
+  }
+  if {$net eq $rx_reset_net && $ahead ne "NULL"} {
+    lappend moved_nets [$iterm getNet] $ahead
+    $iterm disconnect
+    $iterm connect $ahead
+  }
+}
+if {$ahead eq "NULL"} {
+  error "no hold cell between rx_rst_n and [$rx_mux getName]"
+}
+puts "eco: [$rx_mux getName] reads rx_rst_n from [$ahead getName], ahead of the hold cell"
+
+# Ports that a reset drops at once get a faster buffer of the same size. The
+# port buffers are dont_touch from placement on, so the mark comes off for
+# the swap and goes back on.
+set reset_ports {tx_out_valid tx_out_abort}
+foreach term [$block getBTerms] {
+  if {[string match "rx_out_sideband*" [$term getName]]} {
+    lappend reset_ports [$term getName]
+  }
+}
+set faster {}
+foreach port $reset_ports {
+  set buffer [[driver_of [[$block findBTerm $port] getNet]] getInst]
+  set name [[$buffer getMaster] getName]
+  if {[string match "*_ASAP7_75t_R" $name]} {
+    $buffer setDoNotTouch 0
+    replace_cell [$buffer getName] [string range $name 0 end-1]SL
+    $buffer setDoNotTouch 1
+    lappend faster $buffer
+  }
+}
+puts "eco: [llength $faster] port buffers of reset paths made SLVT"
+
+# Only the moved and new cells may be legalized; the rest stays put
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $start $name] 3]
+  }
+}
+check_placement
+
+# Their nets lose their wires and are routed again
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend moved_nets $net
+    }
+  }
+}
+set moved_nets [lsort -unique $moved_nets]
+foreach net $moved_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $moved_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+detailed_route -output_drc $reports/7_eco_route_drc.rpt -verbose 1
+
+# Repair on extracted wires: sizes, buffers and clones, routed and extracted
+# again in each round. The setup margin covers the 11 ps by which sign-off's
+# extraction at SS read the reset paths slower than the flow's on revision A.
+set eco_setup_margin 20
+repair_routed_timing -rounds 4 -setup_margin $eco_setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -repair_args $repair_options -hold_args {-hold_missed_only -skip_placing_again} \
+  -design_args [list -slew_margin $slew_margin]
+
+write_db $results/5_route.odb
+write_def $results/5_route.def
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells $fill_cells $results/6_final.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/6_final.spef
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $results/6_final.spef
+}
+set stage 6_final
+source $flow_dir/report.tcl
+source $flow_dir/eco_paths.tcl
