@@ -1,6 +1,6 @@
 # Layout stages for the Makefile: floorplan, placement, clock trees, routing, GDS, hand-off views, checks, picture
 
-.PHONY: cts route gds eco handoff floorplan-check floorplan-check-revb floorplan-check-faults layout-picture
+.PHONY: cts route gds eco handoff floorplan-check floorplan-check-revb floorplan-check-faults layout-picture final-pictures
 
 # Content stamps as in the Makefile, which may define them after this file
 sum ?= $(patsubst %,$(BUILD)/sums/%.sha256,$(1))
@@ -205,12 +205,23 @@ floorplan-check-faults: $(call sum,$(PLACED_DEF) tests/check_floorplan.tcl tests
 # Revision B's pin sides on its routed layout
 floorplan-check-revb: $(call sum,$(REVB_FINAL_DEF) tests/check_floorplan.tcl flow/config.tcl)
 	@mkdir -p $(REVB_BUILD)/logs
-	@CHECK_DEF=$(REVB_FINAL_DEF) RX_OUT_THIRD=east $(PNR) -log $(REVB_BUILD)/logs/check_floorplan.log \
+	@CHECK_DEF=$(REVB_FINAL_DEF) RX_OUT_THIRD=east CHECK_ROUTED=1 $(PNR) -log $(REVB_BUILD)/logs/check_floorplan.log \
 	    tests/check_floorplan.tcl > /dev/null; \
-	    status=$$?; grep -h "^PASS\|^FAIL\|^check_floorplan:" $(REVB_BUILD)/logs/check_floorplan.log; exit $$status
+	    status=$$?; grep -h "^PASS\|^FAIL\|^SKIP\|^check_floorplan:" $(REVB_BUILD)/logs/check_floorplan.log; exit $$status
 
 # Picture of the placed layout
 layout-picture: $(LAYOUT_PICTURE)
 
 $(LAYOUT_PICTURE): $(call sum,$(PLACED_DEF) flow/picture.tcl)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# Both revisions' routed layouts, side by side in the records
+FINAL_PICTURES := $(BUILD)/$(TOP)_final.png $(REVB_BUILD)/$(TOP)_revb_final.png
+
+final-pictures: $(FINAL_PICTURES)
+
+$(BUILD)/$(TOP)_final.png: $(call sum,$(FINAL_DEF) flow/picture.tcl)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=600 $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
+
+$(REVB_BUILD)/$(TOP)_revb_final.png: $(call sum,$(REVB_FINAL_DEF) flow/picture.tcl)
+	PICTURE_DEF=$(REVB_FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=600 $(PICTURE) flow/picture.tcl > $(REVB_BUILD)/logs/picture.log 2>&1
