@@ -218,8 +218,15 @@ foreach inst [concat $buffers $stores] {
   set free [expr {$free - ([um [$box getDX]] + 2 * $macro_halo) * ([um [$box getDY]] + 2 * $macro_halo)}]
 }
 set utilization [expr {$cell_area / $free}]
-result utilization [near $utilization $utilization_target $utilization_tolerance] \
-  "[format %.1f [expr {100 * $utilization}]]% ($cells cells and taps, [format %.0f $cell_area] of [format %.0f $free] um2), target [expr {100 * $utilization_target}] +- [expr {100 * $utilization_tolerance}]"
+set utilization_text "[format %.1f [expr {100 * $utilization}]]% ($cells cells and taps, [format %.0f $cell_area] of [format %.0f $free] um2)"
+if {[info exists ::env(CHECK_ROUTED)]} {
+  # The target holds at placement. A routed layout also carries the clock
+  # trees and the hold buffers, so its figure is printed, not judged.
+  puts "SKIP utilization: $utilization_text on a routed layout, whose target is judged at placement"
+} else {
+  result utilization [near $utilization $utilization_target $utilization_tolerance] \
+    "$utilization_text, target [expr {100 * $utilization_target}] +- [expr {100 * $utilization_tolerance}]"
+}
 
 # Pins
 proc pin_place {term} {
@@ -572,16 +579,32 @@ result passthrough_exit [expr {[llength $faults] == 0 && $exits > 0}] \
 
 set faults {}
 set entries 0
+# On a routed layout buffers can stand between a pin and its register
 foreach port [pins_like {rx_in_*}] {
-  set net [[$block findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    set cell [$iterm getInst]
-    if {[[$cell getMaster] isSequential]} {
-      incr entries
-      if {[um [[$cell getBBox] yMax]] > $row_bottom} {
-        lappend faults "[$cell getName] above the south band"
+  set nets [list [[$block findBTerm $port] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$cell getMaster] isSequential]} {
+          incr entries
+          if {[um [[$cell getBBox] yMax]] > $row_bottom} {
+            lappend faults "[$cell getName] above the south band"
+          }
+        } elseif {[llength [inputs_of $cell]] == 1} {
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
       }
     }
+    set nets $next
   }
 }
 result passthrough_entry [expr {[llength $faults] == 0 && $entries > 0}] \
