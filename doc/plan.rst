@@ -412,6 +412,21 @@ die is 225.4 by 151.2 um (34,080 um2) and the core 223.2 by 149.0 um
 route-2, 9,864 um2 of cells and taps in the 18,917 um2 that the macros and
 their halos leave free.
 
+Size
+~~~~
+
+The cell count follows from the registers. The block holds 11,040 flops:
+1,120 in the passthrough, and the input and slice registers, three
+half-rows of write staging in each segment column, the read staging, the
+output and skid registers, and five pipeline stages of carry-save pairs and
+remainders for two slices. Nearly every one of them has an adder bit, a CRC
+term or a mux in front of it, so synthesis of the frozen RTL at
+``SUM_ENGINES`` 2 gives 59,155 cells, about 5.4 for each flop. Placement
+adds port and repair buffers (6,361), which makes about 65,500 placed cells
+(65,516 in route-3). The specification's figure of about 50,000 placed
+cells is an estimate, and the block is about 30% over it. The limit that
+the sign-off holds is the ceiling of 100,000 cells.
+
 Floorplan
 ---------
 
@@ -607,3 +622,97 @@ about 27% of M5's tracks, and signals crossing them use M6 and M7. Each
 stack leaves a pad of 0.05 to 0.17 by 0.51 um on M6 and on M7, about 2,400
 in all, where the old grid had 622 pads of 1.54 um. The global router's
 capacity fell by 0.8% on M5, 1.2% on M6 and 0.7% on M7.
+
+Revision B
+----------
+
+Revision B of the chip's top level takes the same block with tighter Tx out
+budgets and the passthrough exits moved. The outputs of Tx out get a 490 ps
+output delay and ``tx_out_ready`` a 470 ps input delay, in place of 395 and
+375 ps. The 560 ``rx_out_*`` pins move from the middle third of the north
+edge to its eastern third, in the same order, with a 500 ps output delay in
+place of 450 ps. Both clock trees, the macros, every other pin and the
+logic stay as revision A has them, and fewer than 3% of the instances may
+be added, resized or moved.
+
+The change is made as an ECO on revision A's routed database
+(``flow/eco.tcl``, run by ``make eco``), not by building the block again.
+The RTL is unchanged, so there is no patch. The script moves the pins,
+moves the cells that hang on them, reroutes the nets that it touched, and
+repairs what is left by sizing and buffering on extracted wires.
+
+Budgets by path
+~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, which at
+SS is 281 ps for ``tx_clk`` and 211 ps for ``rx_clk`` on the routed block.
+A clocked path therefore has the period less the port's delay. A reset pin
+is bounded to its ports by one period with ``-ignore_clock_latency``, and
+its input delay of 0 ps still counts from the mean arrival, so that path
+has the period less the output delay less the mean arrival. The slacks
+below are the flow's own at SS on revision A's routed layout under revision
+B's constraints, before the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 14 40
+
+   * - Path
+     - Budget in the block
+     - Slack before
+     - What sets it
+   * - Tx out data, counters
+     - 451 ps
+     - +218 ps
+     - Each output register stands above its pin
+   * - ``tx_rst_n`` to ``tx_out_valid``, ``tx_out_abort``
+     - 170 ps
+     - -28 ps, -31 ps
+     - The synchronizer's output mux stood at (50, 122) um, so the path ran
+       from the west pin to the mux and back to the south-west pins, about
+       90 um longer than the direct 120 um
+   * - ``tx_out_ready`` to the output clock gates
+     - 471 ps, less 94 ps of gate setup
+     - +55 ps
+     - One pin fans out to eight clock gates from x = 18 to 183 um
+   * - Rx out data
+     - 500 ps
+     - +249 ps
+     - The exit registers stand under the north edge between the middle
+       and the middle of the eastern third, about 38 um from either
+       revision's pins
+   * - ``rx_rst_n`` to ``rx_out_sideband``
+     - 289 ps
+     - +4.5 ps (pins not yet moved)
+     - About 245 um from the west pin to the eastern exits, with a hold
+       cell of 41 ps on the way
+
+What the ECO changes
+~~~~~~~~~~~~~~~~~~~~
+
+Each change below answers one of the paths above. The script finds its
+cells by their connections, not by their names.
+
+* The exits are placed on the eastern third exactly as the floorplan
+  spreads them over the middle third, on M5 and M7 in turn.
+* Each exit's port buffer, and the sideband gate that forces the exit low in
+  reset, moves under its new pin. Left in place they would hang about 75
+  um of wire on every exit. The buffers that drive only moved gates follow
+  them to the middle of their loads.
+* A copy of the Tx synchronizer's output mux, and of the inverter ahead of
+  it, is placed beside the ``tx_rst_n`` pin's buffer and drives the branch
+  to ``tx_out_valid`` and ``tx_out_abort``. The original mux keeps every
+  other load (``tx_in_ready`` and the Tx path's synchronous resets).
+* The Rx synchronizer's output mux reads ``rx_rst_n`` ahead of the hold
+  cell, which the synchronizer's own reset pins need in scan shift and the
+  path to the exits does not.
+* The port buffers of ``tx_out_valid``, ``tx_out_abort`` and the 48
+  sideband exits, which a reset drives at once, change from RVT to SLVT of
+  the same size (about 20 ps each at SS).
+* The repair then runs on extracted wires with sizing and buffering only,
+  no logic rebuilt and no register copied, at a setup margin of 20 ps,
+  because on revision A the sign-off extraction read the reset paths 11 ps
+  slower than the flow's.
+
+The result, 658 of 75,501 instances changed (0.87%), and the figures before
+and after are in the runs record "Revision B ECO".
