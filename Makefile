@@ -13,6 +13,7 @@ FINAL_DEF := $(BUILD)/6_final.def
 FINAL_GDS := $(BUILD)/6_final.gds
 
 .PHONY: synth floorplan place ci-flow equivalence early early-revb signoff own-checks-revb eco-changes eco-changes-faults \
+        rtl-checks-faults \
         check design-check tools-present FORCE
 .DELETE_ON_ERROR:
 
@@ -98,6 +99,12 @@ design-check:
 # What CI runs on every landing
 check: tools-present design-check ci-flow equivalence early early-revb floorplan-check own-checks own-checks-faults \
        eco-changes-faults
+
+# The RTL checks of the bench, each on a copy of the RTL patched to break
+# the condition that it holds; they must all fail. Outside CI, about ten
+# minutes.
+rtl-checks-faults:
+	@sh tests/cases/rtl_check_faults.sh
 
 # Full sign-off of both revisions, from their routed layouts, with their
 # figures added to runs/signoff.csv. Our own checks run even when the command

@@ -233,7 +233,10 @@ front of the read side, filled straight from S5 when the bank has caught up
 and from the register files when it lags, so up to two records a cycle can
 be used. The start queue is indexed by sequence number and serves the head
 packet while its record is still on its way. Insertion is clipped by segment
-ownership, so a field never reaches another packet. The counters lag the
+ownership, so a field never reaches another packet. A good record never
+has a field outside its own packet's segments, so the clip never removes a
+field and the ownership register can't change a Tx out beat. It stays as a
+guard, and the testbench checks the condition instead. The counters lag the
 read side by one cycle.
 
 Store record

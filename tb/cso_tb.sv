@@ -1743,6 +1743,24 @@ module cso_tb;
         send_second(p);
       end
     end
+
+    // The same with L3 one byte late, at every odd byte, which alone must
+    // make the packet bad. The length word is still found, L4 moves to the
+    // next even byte past the header, and a trailer byte keeps the IP end,
+    // now also one byte late, inside the packet.
+    for (start = 1; start < 8; start++) begin
+      for (int lead = 0; lead <= 62; lead += 2) begin
+        wait_for_room(16);
+        kind = $urandom_range(2);
+        ip_end = lead + 22 + min_l4_header(kind) + $urandom_range(70);
+        p = bare_packet(lead, 1'b0, 1'b0, kind, ip_end, $urandom_range(20, 1));
+        p.descriptor[15:8] = 8'(lead + 1);
+        p.descriptor[23:16] = 8'(lead + 22);
+        p.expect_bad = 1;
+        p.start_at = start;
+        send_second(p);
+      end
+    end
     finish();
   endtask
 
