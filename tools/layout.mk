@@ -89,8 +89,9 @@ $(FINAL_GDS): $(call sum,$(FINAL_DEF) flow/stream_gds.py)
 # Revision B: the ECO script on revision A's routed layout, and its GDS
 REVB_BUILD := build/$(TOP)_revb
 REVB_SDC := constraints/$(TOP)_revb_func.sdc
+ECO_OPTIONS := tools/eco_options.tcl
 ECO_SCRIPTS := flow/config.tcl flow/setup.tcl flow/eco.tcl flow/eco_paths.tcl flow/report.tcl flow/clock_report.tcl \
-               $(LAYOUT_OPTIONS)
+               $(LAYOUT_OPTIONS) $(ECO_OPTIONS)
 REVB_FINAL_DEF := $(REVB_BUILD)/6_final.def
 REVB_FINAL_GDS := $(REVB_BUILD)/6_final.gds
 REVB_FINAL_DB := $(REVB_BUILD)/6_final.odb
@@ -103,7 +104,7 @@ $(REVB_FINAL_DEF) $(REVB_FINAL_NETLIST) $(REVB_FINAL_DB) $(REVB_FINAL_SPEF) &: \
         $(call sum,$(FINAL_DB) $(FINAL_SPEF) $(REVB_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS))
 	@mkdir -p $(REVB_BUILD)/logs $(REVB_BUILD)/reports
 	RESULTS_DIR=$(REVB_BUILD) REPORTS_DIR=$(REVB_BUILD)/reports START_DB=$(FINAL_DB) START_SPEF=$(FINAL_SPEF) \
-	    SDC=$(REVB_SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) \
+	    SDC=$(REVB_SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) ECO_OPTIONS=$(ECO_OPTIONS) \
 	    $(LATE_PNR) -log $(REVB_BUILD)/logs/7_eco.log flow/eco.tcl > /dev/null \
 	    || { tail -20 $(REVB_BUILD)/logs/7_eco.log; exit 1; }
 	CLOCK_DB=$(REVB_FINAL_DB) CLOCK_SPEF=$(REVB_FINAL_SPEF) CLOCK_REPORT=$(REVB_BUILD)/reports/6_final_clocks.rpt \
