@@ -13,10 +13,8 @@ read_modes
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Sizing, buffering and cloning only. The logic, the registers and the clock
-# gates stay as revision A has them.
-set_opt_config -keep_logic 1 -copy_registers off
-set repair_options {-skip_remap -skip_last_gasp -skip_placing_again -copy_registers off -few_cells -skip_size_down}
+# The repair on extracted wires comes with the layout tool's options
+source $::env(ECO_OPTIONS)
 
 proc microns {value} {
   return [expr {$value / double($::dbu)}]
@@ -373,14 +371,11 @@ puts "eco: [llength $moved_nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 detailed_route -output_drc $reports/7_eco_route_drc.rpt -verbose 1
 
-# Repair on extracted wires: sizes, buffers and clones, routed and extracted
+# Repair on extracted wires: sizes and buffers only, routed and extracted
 # again in each round. The setup margin covers the 11 ps by which sign-off's
 # extraction at SS read the reset paths slower than the flow's on revision A.
 set eco_setup_margin 20
-repair_routed_timing -rounds 4 -setup_margin $eco_setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -repair_args $repair_options -hold_args {-hold_missed_only -skip_placing_again} \
-  -design_args [list -slew_margin $slew_margin]
+repair_on_extracted_wires $eco_setup_margin $hold_margin
 
 write_db $results/5_route.odb
 write_def $results/5_route.def
