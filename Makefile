@@ -13,7 +13,7 @@ FINAL_DEF := $(BUILD)/6_final.def
 FINAL_GDS := $(BUILD)/6_final.gds
 
 .PHONY: synth floorplan place ci-flow equivalence early early-revb signoff own-checks-revb eco-changes eco-changes-faults \
-        rtl-checks-faults \
+        rtl-checks-faults release \
         check design-check tools-present FORCE
 .DELETE_ON_ERROR:
 
@@ -119,6 +119,14 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
 	$(MAKE) --no-print-directory own-checks-faults CHECK_LAYOUT_DEF=$(FINAL_DEF) || status=1; \
 	$(SIGNOFF_RUN_REVB) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks-revb || status=1; \
+	exit $$status
+
+# The release bars on both levels, once make signoff has recorded their
+# figures in runs/signoff.csv
+release: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
+	status=0; \
+	$(SIGNOFF_RUN) --release --out build/signoff-release/$(TOP) || status=1; \
+	$(SIGNOFF_RUN_REVB) --release --out build/signoff-release/$(TOP)_revb || status=1; \
 	exit $$status
 
 # Revision B's own checks: scan shift, four-state and SLVT share on its routed
