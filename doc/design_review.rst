@@ -152,3 +152,47 @@ in the flow's timing of route-3, which leaves about 55 ps under revision
 B's 470 ps. That, and the path from ``tx_rst_n`` to ``tx_out_valid`` (66.6
 ps to spare at SS under the 395 ps output delay, so about 28 ps short under
 revision B's 490 ps), is taken up at the ECO.
+
+Revision B's ECO (runs record "Revision B ECO") closes both. In the flow's
+timing at SS of build eco-1, ``tx_out_ready`` keeps 55.2 ps under 470 ps,
+and ``tx_rst_n`` to ``tx_out_valid`` and ``tx_out_abort`` keep 21.2 and
+18.8 ps under 490 ps. The sign-off command's slack check passes on it
+(run signoff-revb-1).
+
+Findings on the landed work
+---------------------------
+
+A later reading of what had landed found three faults in the records and
+the project, each with its fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - 17
+     - A runs record said that the cell count stays listed in
+       ``signoff/pending``, which is empty. The count is an estimate, not
+       a limit.
+     - The plan's size section derives about 65,500 placed cells from the
+       11,040 flops, the README gives the 50,000 estimate beside the
+       measured count, and the record's claim is gone.
+     - Plan, "Size"
+   * - 18
+     - The Makefile named a synthesis message code outside ``tools/``.
+     - The line that prints the synthesis estimate is a variable of the
+       tools' make include.
+     - ``make synth``
+   * - 19
+     - The four surviving mutants rested on arguments that no run checked.
+     - Four checks bound to the RTL hold each argument's condition in
+       every run of ``make sim``, and each fails on a copy of the RTL
+       broken for it. The lanes run sends packets whose only fault is an
+       odd outer L3. The plan states that the ownership register can't
+       change an output. The sign-off bench may not reach inside the
+       design, so its mutant runs don't carry the checks, and the four
+       still survive there.
+     - Runs record "Mutants", runs check-faults and mutants-2

@@ -125,6 +125,88 @@ count takes in a packet no later than 4 cycles after the packet's last beat
 leaves Tx out. The drop count takes in a dropped packet no later than 4
 cycles after the next packet's first beat leaves Tx out.
 
+Pins and budgets
+~~~~~~~~~~~~~~~~
+
+The block comes in two revisions for the chip's two top-level revisions.
+They differ at the ports only in where the ``rx_out_*`` exits lie and in
+three budgets. Spans are the pins' positions along the edge from the die's
+south-west corner (x on the north and south edges, y on the west edge), as
+routed in route-3 (revision A) and eco-1 (revision B). Budgets are the
+functional-mode delays outside the block, counted from the mean clock
+arrival at the registers, with every minimum delay at 0 ps. Gallery-CSO
+integration notes give the pin order and layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 14 14 19 19
+
+   * - Ports
+     - Edge
+     - Span A (um)
+     - Span B (um)
+     - Budget A
+     - Budget B
+   * - ``tx_in_*`` inputs
+     - north
+     - 1.068 to 74.064
+     - the same
+     - input 375 ps
+     - input 375 ps
+   * - ``tx_in_ready``
+     - north
+     - 74.064
+     - the same
+     - output 375 ps
+     - output 375 ps
+   * - ``tx_out_*`` outputs: data, ``sop``, ``eop``, ``empty``
+     - south
+     - 18.972 to 173.100, segment s under its buffer column
+     - the same
+     - output 395 ps
+     - output 490 ps
+   * - ``tx_out_valid``, ``tx_out_abort``
+     - south
+     - 17.964, 18.492
+     - the same
+     - output 395 ps
+     - output 490 ps
+   * - ``tx_out_bad_count``, ``tx_out_drop_count``
+     - south
+     - 192.396 to 220.240
+     - the same
+     - output 395 ps
+     - output 490 ps
+   * - ``tx_out_ready``
+     - south
+     - 18.256
+     - the same
+     - input 375 ps
+     - input 470 ps
+   * - ``rx_in_*``
+     - south
+     - 79.548 to 112.720
+     - the same
+     - input 450 ps
+     - input 450 ps
+   * - ``rx_out_*``
+     - north
+     - 76.188 to 149.200 (middle third)
+     - 151.308 to 224.336 (eastern third)
+     - output 450 ps
+     - output 500 ps
+   * - Clocks, resets, scan
+     - west
+     - 100.572 to 147.472
+     - the same
+     - scan and test ports 375 ps, resets one clock period to the ports
+       they gate
+     - the same
+
+The ``rx_out_*`` exits keep their order in revision B (``rx_out_data[0]``
+westmost, ``rx_out_sideband[47]`` eastmost). In scan shift every port has
+3 ns on each side in both revisions.
+
 Tx in
 -----
 

@@ -5,9 +5,11 @@ One row for each run that decided something. Slack is at SS for setup and
 at FF for hold, on ``tx_clk``, in the flow's own reports unless the row
 says sign-off. Area is the standard-cell area without taps and fill. The
 Record column names the title of the record in this folder.
-``signoff.csv`` holds the main figures of the last whole sign-off run, as
-the sign-off command wrote them with ``--record`` (signoff-3), for its
-record check to compare later runs with.
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each level, as the sign-off command wrote them with ``--record``
+(release-1), for its record check to compare later runs with. Revision B's
+rows (eco-r1 to eco-1, signoff-revb-1) count slack under revision B's
+budgets, which include the reset paths to the Tx out handshake.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +174,73 @@ record check to compare later runs with.
      - n/a
      - n/a
      - Mutants
+   * - eco-r1
+     - before 477ca59
+     - revision B ECO, GDS
+     - -23.3
+     - n/a
+     - +6.1
+     - n/a
+     - 0 (router)
+     - 10,401.5
+     - Revision B ECO
+   * - eco-r2
+     - before 477ca59
+     - revision B ECO, GDS; sign-off slack only
+     - +9.3 (sign-off +5.5)
+     - 0
+     - +6.1
+     - n/a
+     - 0 (router)
+     - 10,388.8
+     - Revision B ECO
+   * - eco-r3, eco-r4
+     - before 477ca59
+     - revision B ECO, GDS
+     - +9.7, +9.1
+     - 0
+     - +6.1
+     - n/a
+     - 0 (router)
+     - 10,389.2, 10,388.8
+     - Revision B ECO
+   * - eco-1 (eco-r5)
+     - 477ca59
+     - revision B ECO, GDS
+     - +18.8
+     - 0
+     - +6.1
+     - n/a
+     - 0 (router)
+     - 10,389.3
+     - Revision B ECO
+   * - signoff-revb-1
+     - 477ca59
+     - whole sign-off of revision B, all but record pass
+     - +21.3
+     - 0
+     - +5.0
+     - n/a
+     - 0 beyond stock classes
+     - 10,389.3
+     - Revision B ECO
+   * - mutants-2, check-faults
+     - 06f9ba2 with the bench's checks
+     - bench mutants; RTL checks on broken copies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Mutants
+   * - handoff-2
+     - 477ca59
+     - hand-off views of both revisions, read back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Hand-off views of both revisions
