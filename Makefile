@@ -97,8 +97,8 @@ design-check:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-design
 
 # What CI runs on every landing
-check: tools-present design-check ci-flow equivalence early early-revb floorplan-check own-checks own-checks-faults \
-       eco-changes-faults
+check: tools-present design-check ci-flow equivalence early early-revb floorplan-check floorplan-check-faults \
+       own-checks own-checks-faults eco-changes-faults
 
 # The RTL checks of the bench, each on a copy of the RTL patched to break
 # the condition that it holds; they must all fail. Outside CI, about ten

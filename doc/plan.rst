@@ -618,6 +618,9 @@ On the frozen RTL the sign-off reads 10.5 mV (1.50%) on VDD at a cell in
 the channel of the fourth buffer pair and 13.2 mV (1.89%) on VSS at the
 register file in the south-east corner, about 30 um from the nearest VSS
 bump (run signoff-3, runs record "Whole sign-off of the frozen RTL").
+Both figures are estimates, since they rest on the macros' typical-only
+power. Revision B's ECO leaves the grid as it is and reads the same
+(signoff-revb-1).
 
 The mesh costs no signal tracks. The core's M5 straps take about 7% of M5's
 tracks, as before. Over the four register files the denser M5 straps take
