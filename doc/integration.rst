@@ -8,10 +8,10 @@ clock trees, macros and logic. Revision A is the block as built (route-3,
 layout commit 52ee29f), which gave SIGNOFF PASS in signoff-3. Revision B is
 a timing ECO on revision A's routed layout for revision B of the chip's top
 level (eco-1, from commit 477ca59). It moves the ``rx_out_*`` exits to the
-eastern third of the north edge and meets tighter Tx out budgets. In its
-sign-off run, signoff-revb-1, 29 checks passed and the record check failed,
-because no figures of revision B had been recorded to compare with, so the
-verdict was FAIL. The chip takes one revision's views, never a mix.
+eastern third of the north edge and meets tighter Tx out budgets. Both
+revisions gave SIGNOFF PASS in release-1, ``make signoff`` in a clean clone
+of commit e8a01de, which rebuilt both layouts to the same figures. The chip
+takes one revision's views, never a mix.
 
 What is seen at the ports is given in Gallery-CSO interface. This page
 gives what the chip's top level must provide and what it gets.
@@ -637,8 +637,8 @@ Not checked
      - one set of RC rules for the slow and the fast corner
      - the same
    * - Run record
-     - written by this run
-     - no recorded figures to compare with (the failing check)
+     - written by release-1, not compared
+     - written by release-1, not compared
 
 The windows that the DRC deck leaves out are drawn at random by the
 sign-off command. A run with another seed checks others, and the chip's own

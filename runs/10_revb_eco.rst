@@ -140,7 +140,9 @@ The whole sign-off command ran on eco-1 under ``signoff/cso_revb.toml``
 (run signoff-revb-1, 36 minutes on eight cores). Every check but one
 passed: 29 passed, antenna, rebuilt, levels and faults had nothing to
 judge, and record failed only because ``runs/signoff.csv`` had no row for
-revision B yet, which a run with ``--record`` writes.
+revision B yet, which a run with ``--record`` writes. ``make signoff`` in a
+clean clone of e8a01de (release-1) then rebuilt eco-1 to the same figures
+and recorded them, with SIGNOFF PASS at both levels.
 
 .. code-block:: text
 

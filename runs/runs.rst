@@ -244,3 +244,33 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Hand-off views of both revisions
+   * - release-1, revision A
+     - e8a01de
+     - make signoff in a clean clone, SIGNOFF PASS
+     - +25.8
+     - 0
+     - +4.5
+     - 0
+     - 0 beyond stock classes
+     - 10,388.4
+     - Release 1.0 sign-off
+   * - release-1, revision B
+     - e8a01de
+     - make signoff in a clean clone, SIGNOFF PASS
+     - +21.3
+     - 0
+     - +5.0
+     - n/a
+     - 0 beyond stock classes
+     - 10,389.3
+     - Release 1.0 sign-off
+   * - release-2, both revisions
+     - e8a01de
+     - release bars on both levels, SIGNOFF PASS
+     - as release-1
+     - 0
+     - as release-1
+     - n/a
+     - 0 beyond stock classes
+     - as release-1
+     - Release 1.0 sign-off

@@ -16,3 +16,20 @@ cso,setup_slack_ns,0.02578
 cso,synth_cells,59155
 cso,timed_endpoints,49484
 cso,wire_length_um,678385
+cso_revb,bench_latency_cycles,11
+cso_revb,bench_steady_end_ns,4145.6
+cso_revb,bench_steady_start_ns,291.2
+cso_revb,bench_throughput_gbps,544.1
+cso_revb,cell_area_um2,10389.3
+cso_revb,core_area_um2,33271.1
+cso_revb,die_area_um2,34079.9
+cso_revb,excepted_endpoints,1044
+cso_revb,exceptions,8
+cso_revb,hold_slack_ns,0.005045
+cso_revb,max_delays_ns,1.941
+cso_revb,period_ns,0.941
+cso_revb,power_mw,112.532
+cso_revb,setup_slack_ns,0.021277
+cso_revb,synth_cells,59155
+cso_revb,timed_endpoints,49485
+cso_revb,wire_length_um,686229
