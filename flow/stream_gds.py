@@ -52,6 +52,9 @@ refused = sorted(name for name in empty if not allowed_empty.fullmatch(name))
 if refused:
     sys.exit(f"stream: cells without a layout: {', '.join(refused[:10])}")
 
-layout.write(gds_file)
+# No time stamps, so that a rebuild streams the same bytes and digests compare
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"stream: {gds_file}, top cell {top.name}, {len(top.called_cells())} cells,"
       f" empty by allowance: {', '.join(sorted(empty)) or 'none'}")
