@@ -90,9 +90,15 @@ Congestion, DRC, drop and power
 - Static drop: 1.50% (10.5 mV) on VDD at ``rebuffer2364`` (162.4, 30.0) and
   1.89% (13.2 mV) on VSS at the south-east register file, limit 3%, fed at
   360 and 330 points under the bump pads.
-- Power on the workload at TT: 112.4 mW, of which 77.7 mW are the macros'
-  stated 3 mW and 1.5 mW each. These figures rest on typical-only macro
-  views and are estimates.
+- Power on the workload at TT: 112.4 mW. The power report's groups are
+  macros 77.7 mW, sequential 16.7 mW, combinational 12.2 mW, clock 5.8 mW
+  and pads 0 mW. The macros' 77.7 mW are 47.7 mW from their typical
+  Liberty views (about 3.0 mW for each buffer macro and 5.8 mW for each
+  register file) and the specification's 30.0 mW added to them (3 mW for
+  each of the eight buffer macros and 1.5 mW for each of the four register
+  files). These figures rest on typical-only macro views and are estimates.
+  The groups were read again from run power-a1, the sign-off command's
+  power check alone on revision A's rebuilt layout (112.35 mW).
 
 Own checks on route-3
 ---------------------
