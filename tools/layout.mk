@@ -121,11 +121,12 @@ $(REVB_FINAL_GDS): $(call sum,$(REVB_FINAL_DEF) flow/stream_gds.py)
 # Hand-off views for chip integration, of each revision from its routed
 # layout, in its build folder's handoff/
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_SCRIPTS := flow/config.tcl flow/setup.tcl flow/handoff.tcl
+SHIFT_CORNERS := slow typical fast
+HANDOFF_SCRIPTS := flow/config.tcl flow/setup.tcl flow/handoff.tcl flow/reset_bounds.tcl
 
-# $(1) build folder, $(2) functional SDC. The timing views come from the
-# functional SDC without the port driver, since the model would otherwise
-# count the clock port's driver into every arc.
+# $(1) build folder, $(2) functional SDC. The timing views come from each
+# mode's SDC without the port driver, since the model would otherwise count
+# the clock port's driver into every arc.
 define handoff_views
 $(1)/handoff/$(TOP).gds: $$(call sum,$(1)/6_final.gds)
 	@mkdir -p $$(@D)
@@ -139,12 +140,24 @@ $(1)/handoff/$(TOP).spef: $$(call sum,$(1)/6_final.spef)
 	@mkdir -p $$(@D)
 	cp $(1)/6_final.spef $$@
 
+$(1)/handoff/$(TOP).odb: $$(call sum,$(1)/6_final.odb)
+	@mkdir -p $$(@D)
+	cp $(1)/6_final.odb $$@
+
+$(1)/handoff/$(TOP).def: $$(call sum,$(1)/6_final.def)
+	@mkdir -p $$(@D)
+	cp $(1)/6_final.def $$@
+
 $(1)/handoff/$(notdir $(2)) $(1)/handoff/$(notdir $(SHIFT_SDC)): $(1)/handoff/%.sdc: $$(call sum,constraints/%.sdc)
 	@mkdir -p $$(@D)
 	cp constraints/$$*.sdc $$@
 
 $(1)/$(TOP)_func_model.sdc: $$(call sum,$(2))
 	sed '/^set_driving_cell /d' $(2) > $$@
+	@! grep -q set_driving_cell $$@ || { echo "$$@ still sets a driving cell"; exit 1; }
+
+$(1)/$(TOP)_shift_model.sdc: $$(call sum,$(SHIFT_SDC))
+	sed '/^set_driving_cell /d' $(SHIFT_SDC) > $$@
 	@! grep -q set_driving_cell $$@ || { echo "$$@ still sets a driving cell"; exit 1; }
 
 $(1)/handoff/$(TOP).lef: $$(call sum,$(1)/6_final.odb $(2) $(HANDOFF_SCRIPTS))
@@ -154,16 +167,28 @@ $(1)/handoff/$(TOP).lef: $$(call sum,$(1)/6_final.odb $(2) $(HANDOFF_SCRIPTS))
 	    || { tail -20 $(1)/logs/7_handoff_abstract.log; exit 1; }
 	@grep -h "^handoff:" $(1)/logs/7_handoff_abstract.log
 
-# One session for each corner
-$(1)/handoff/$(TOP)_%.lib: $$(call sum,$(1)/6_final.odb $(1)/6_final.spef $(1)/$(TOP)_func_model.sdc $(HANDOFF_SCRIPTS))
+# One session for each mode and corner. The functional models carry the
+# reset bounds, which the same session computes.
+$(foreach corner,$(SHIFT_CORNERS),$(1)/handoff/$(TOP)_shift_$(corner).lib): \
+        $(1)/handoff/$(TOP)_shift_%.lib: $$(call sum,$(1)/6_final.odb $(1)/6_final.spef $(1)/$(TOP)_shift_model.sdc $(HANDOFF_SCRIPTS))
 	@mkdir -p $$(@D) $(1)/logs
-	RESULTS_DIR=$(1) SDC=$(1)/$(TOP)_func_model.sdc HANDOFF_VIEW=$$* HANDOFF_OUT=$$@ HANDOFF_SPEF=$(1)/6_final.spef \
-	    $$(PNR) -log $(1)/logs/7_handoff_$$*.log flow/handoff.tcl > /dev/null \
+	RESULTS_DIR=$(1) SDC=$(1)/$(TOP)_shift_model.sdc HANDOFF_VIEW=shift HANDOFF_CORNER=$$* HANDOFF_OUT=$$@ \
+	    HANDOFF_SPEF=$(1)/6_final.spef $$(PNR) -log $(1)/logs/7_handoff_shift_$$*.log flow/handoff.tcl > /dev/null \
+	    || { tail -20 $(1)/logs/7_handoff_shift_$$*.log; exit 1; }
+	@grep -h "^handoff:" $(1)/logs/7_handoff_shift_$$*.log
+
+$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff/$(TOP)_$(corner).lib): \
+        $(1)/handoff/$(TOP)_%.lib: $$(call sum,$(1)/6_final.odb $(1)/6_final.spef $(1)/$(TOP)_func_model.sdc $(HANDOFF_SCRIPTS))
+	@mkdir -p $$(@D) $(1)/logs
+	RESULTS_DIR=$(1) SDC=$(1)/$(TOP)_func_model.sdc HANDOFF_VIEW=func HANDOFF_CORNER=$$* HANDOFF_OUT=$$@ \
+	    HANDOFF_SPEF=$(1)/6_final.spef $$(PNR) -log $(1)/logs/7_handoff_$$*.log flow/handoff.tcl > /dev/null \
 	    || { tail -20 $(1)/logs/7_handoff_$$*.log; exit 1; }
 	@grep -h "^handoff:" $(1)/logs/7_handoff_$$*.log
 endef
 
-handoff_files = $(addprefix $(1)/handoff/$(TOP),.gds .v .spef .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
+handoff_files = $(addprefix $(1)/handoff/$(TOP),.gds .v .spef .odb .def .lef \
+                    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) \
+                    $(foreach corner,$(SHIFT_CORNERS),_shift_$(corner).lib)) \
                 $(1)/handoff/$(notdir $(2)) $(1)/handoff/$(notdir $(SHIFT_SDC))
 
 $(eval $(call handoff_views,$(BUILD),$(LAYOUT_SDC)))
@@ -178,6 +203,108 @@ handoff: $(HANDOFF_VIEWS)
 $(REVB_BUILD)/handoff/eco_changes.txt: $(REVB_BUILD)/eco_changes.txt
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Read-back of the views: each LEF against its routed database, and each
+# model against the flow's timing of the same layout at the same corner,
+# both in sessions of their own. Model and flow may differ by 1 ps at most.
+.PHONY: handoff-check handoff-check-faults
+
+HANDOFF_TOLERANCE := 1.0
+HANDOFF_CHECK := tests/check_handoff.tcl
+HANDOFF_CHECK_FLOW := $(HANDOFF_CHECK) flow/config.tcl flow/setup.tcl
+
+# $(1) build folder
+define handoff_figures
+$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff-check/flow_func_$(corner).txt): \
+        $(1)/handoff-check/flow_func_%.txt: $$(call sum,$(1)/6_final.odb $(1)/6_final.spef $(1)/$(TOP)_func_model.sdc $(HANDOFF_CHECK_FLOW))
+	@mkdir -p $$(@D)
+	@CHECK_STEP=flow CHECK_MODE=func CHECK_CORNER=$$* CHECK_DB=$(1)/6_final.odb CHECK_SPEF=$(1)/6_final.spef \
+	    SDC=$(1)/$(TOP)_func_model.sdc CHECK_FIGURES=$$@ $$(PNR) -log $$(basename $$@).log $(HANDOFF_CHECK) > /dev/null \
+	    || { tail -20 $$(basename $$@).log; exit 1; }
+
+$(foreach corner,$(SHIFT_CORNERS),$(1)/handoff-check/flow_shift_$(corner).txt): \
+        $(1)/handoff-check/flow_shift_%.txt: $$(call sum,$(1)/6_final.odb $(1)/6_final.spef $(1)/$(TOP)_shift_model.sdc $(HANDOFF_CHECK_FLOW))
+	@mkdir -p $$(@D)
+	@CHECK_STEP=flow CHECK_MODE=shift CHECK_CORNER=$$* CHECK_DB=$(1)/6_final.odb CHECK_SPEF=$(1)/6_final.spef \
+	    SDC=$(1)/$(TOP)_shift_model.sdc CHECK_FIGURES=$$@ $$(PNR) -log $$(basename $$@).log $(HANDOFF_CHECK) > /dev/null \
+	    || { tail -20 $$(basename $$@).log; exit 1; }
+
+$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff-check/model_func_$(corner).txt): \
+        $(1)/handoff-check/model_func_%.txt: $$(call sum,$(1)/handoff/$(TOP)_%.lib $(1)/handoff/$(TOP).lef \
+                                             $(1)/handoff/$(TOP).v $(HANDOFF_CHECK)) $(1)/handoff-check/flow_func_%.txt
+	@CHECK_STEP=model CHECK_MODE=func CHECK_LIB=$(1)/handoff/$(TOP)_$$*.lib CHECK_LEF=$(1)/handoff/$(TOP).lef \
+	    CHECK_NETLIST=$(1)/handoff/$(TOP).v CHECK_FLOW_FIGURES=$(1)/handoff-check/flow_func_$$*.txt CHECK_FIGURES=$$@ \
+	    $$(PNR) -log $$(basename $$@).log $(HANDOFF_CHECK) > /dev/null || { tail -20 $$(basename $$@).log; exit 1; }
+
+$(foreach corner,$(SHIFT_CORNERS),$(1)/handoff-check/model_shift_$(corner).txt): \
+        $(1)/handoff-check/model_shift_%.txt: $$(call sum,$(1)/handoff/$(TOP)_shift_%.lib $(1)/handoff/$(TOP).lef \
+                                              $(1)/handoff/$(TOP).v $(HANDOFF_CHECK)) $(1)/handoff-check/flow_shift_%.txt
+	@CHECK_STEP=model CHECK_MODE=shift CHECK_LIB=$(1)/handoff/$(TOP)_shift_$$*.lib CHECK_LEF=$(1)/handoff/$(TOP).lef \
+	    CHECK_NETLIST=$(1)/handoff/$(TOP).v CHECK_FLOW_FIGURES=$(1)/handoff-check/flow_shift_$$*.txt CHECK_FIGURES=$$@ \
+	    $$(PNR) -log $$(basename $$@).log $(HANDOFF_CHECK) > /dev/null || { tail -20 $$(basename $$@).log; exit 1; }
+endef
+
+$(eval $(call handoff_figures,$(BUILD)))
+$(eval $(call handoff_figures,$(REVB_BUILD)))
+
+handoff_check_figures = $(foreach side,flow model,$(foreach corner,$(HANDOFF_CORNERS),$(1)/handoff-check/$(side)_func_$(corner).txt) \
+                            $(foreach corner,$(SHIFT_CORNERS),$(1)/handoff-check/$(side)_shift_$(corner).txt))
+
+# $(1) build folder, $(2) revision. The abstract's result and both modes'
+# tables are printed before the status is taken.
+handoff_check_run = \
+	CHECK_STEP=abstract CHECK_NAME="$(2)" CHECK_DB=$(1)/6_final.odb CHECK_LEF=$(1)/handoff/$(TOP).lef \
+	    $(PNR) -log $(1)/handoff-check/abstract.log $(HANDOFF_CHECK) > /dev/null || status=1; \
+	grep -h "^PASS\|^FAIL\|^check_handoff:" $(1)/handoff-check/abstract.log || status=1; \
+	CHECK_STEP=compare CHECK_NAME="$(2)" CHECK_MODE=func CHECK_CORNERS="$(HANDOFF_CORNERS)" \
+	    CHECK_MODEL_DIR=$(1)/handoff-check CHECK_FLOW_DIR=$(1)/handoff-check CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+	    tclsh $(HANDOFF_CHECK) || status=1; \
+	CHECK_STEP=compare CHECK_NAME="$(2)" CHECK_MODE=shift CHECK_CORNERS="$(SHIFT_CORNERS)" \
+	    CHECK_MODEL_DIR=$(1)/handoff-check CHECK_FLOW_DIR=$(1)/handoff-check CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+	    tclsh $(HANDOFF_CHECK) || status=1;
+
+handoff-check: $(HANDOFF_VIEWS) $(call handoff_check_figures,$(BUILD)) $(call handoff_check_figures,$(REVB_BUILD))
+	@status=0; \
+	$(call handoff_check_run,$(BUILD),Revision A) \
+	$(call handoff_check_run,$(REVB_BUILD),Revision B) \
+	exit $$status
+
+# The same check on bad views that tests/cases/handoff_faults.tcl writes from
+# revision A's: a LEF with one pin moved and a slow model with one arc moved.
+# The slow model as the tool wrote it, before the reset bounds, must fail too.
+HANDOFF_FAULTS := $(BUILD)/handoff-faults
+HANDOFF_FAULT_FLOW := $(BUILD)/handoff-check/flow_func_slow.txt
+
+# $(1) case, $(2) model, $(3) row that must fail
+handoff_fault_run = \
+	mkdir -p $(HANDOFF_FAULTS)/$(1); \
+	CHECK_STEP=model CHECK_MODE=func CHECK_LIB=$(2) CHECK_LEF=$(BUILD)/handoff/$(TOP).lef \
+	    CHECK_NETLIST=$(BUILD)/handoff/$(TOP).v CHECK_FLOW_FIGURES=$(HANDOFF_FAULT_FLOW) \
+	    CHECK_FIGURES=$(HANDOFF_FAULTS)/$(1)/model_func_slow.txt \
+	    $(PNR) -log $(HANDOFF_FAULTS)/$(1)/model_func_slow.log $(HANDOFF_CHECK) > /dev/null \
+	    || { tail -20 $(HANDOFF_FAULTS)/$(1)/model_func_slow.log; exit 1; }; \
+	! CHECK_STEP=compare CHECK_NAME="Revision A, $(1)" CHECK_MODE=func CHECK_CORNERS=slow \
+	    CHECK_MODEL_DIR=$(HANDOFF_FAULTS)/$(1) CHECK_FLOW_DIR=$(dir $(HANDOFF_FAULT_FLOW)) \
+	    CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) tclsh $(HANDOFF_CHECK) > $(HANDOFF_FAULTS)/$(1)/compare.log \
+	    || { cat $(HANDOFF_FAULTS)/$(1)/compare.log; echo "handoff check passed the $(1) model"; exit 1; }; \
+	grep -h "^FAIL" $(HANDOFF_FAULTS)/$(1)/compare.log; \
+	grep -q "^FAIL $(3)" $(HANDOFF_FAULTS)/$(1)/compare.log || { echo "no failure of $(3) with the $(1) model"; exit 1; };
+
+handoff-check-faults: $(call sum,$(BUILD)/handoff/$(TOP).lef $(BUILD)/handoff/$(TOP)_slow.lib $(BUILD)/6_final.odb \
+                                 tests/cases/handoff_faults.tcl $(HANDOFF_CHECK)) $(HANDOFF_FAULT_FLOW)
+	@mkdir -p $(HANDOFF_FAULTS)
+	@CASE_LEF_IN=$(BUILD)/handoff/$(TOP).lef CASE_LEF_OUT=$(HANDOFF_FAULTS)/$(TOP)_pin_moved.lef \
+	    CASE_LIB_IN=$(BUILD)/handoff/$(TOP)_slow.lib CASE_LIB_OUT=$(HANDOFF_FAULTS)/$(TOP)_slow_arc_moved.lib \
+	    tclsh tests/cases/handoff_faults.tcl
+	@! CHECK_STEP=abstract CHECK_NAME="Revision A, pin moved" CHECK_DB=$(BUILD)/6_final.odb \
+	    CHECK_LEF=$(HANDOFF_FAULTS)/$(TOP)_pin_moved.lef $(PNR) -log $(HANDOFF_FAULTS)/abstract.log $(HANDOFF_CHECK) > /dev/null \
+	    || { echo "handoff check passed a LEF with a pin moved"; exit 1; }
+	@grep -h "^FAIL\|^check_handoff:" $(HANDOFF_FAULTS)/abstract.log
+	@grep -q "^FAIL pin_shapes: .* such as tx_in_data\[5\]" $(HANDOFF_FAULTS)/abstract.log \
+	    || { echo "no pin shape failure for tx_in_data[5]"; exit 1; }
+	@$(call handoff_fault_run,arc_moved,$(HANDOFF_FAULTS)/$(TOP)_slow_arc_moved.lib,tx_clk to tx_out_valid)
+	@$(call handoff_fault_run,unbounded,$(BUILD)/models/$(TOP)_slow.lib,tx_rst_n setup)
+	@echo "handoff_check_faults: PASS the check fails on a moved pin, a moved arc and the models without the bound"
 
 # Floorplan and scan targets on the placed layout
 floorplan-check: $(call sum,$(PLACED_DEF) tests/check_floorplan.tcl flow/config.tcl)
@@ -226,3 +353,14 @@ $(BUILD)/$(TOP)_final.png: $(call sum,$(FINAL_DEF) flow/picture.tcl)
 
 $(REVB_BUILD)/$(TOP)_revb_final.png: $(call sum,$(REVB_FINAL_DEF) flow/picture.tcl)
 	PICTURE_DEF=$(REVB_FINAL_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=600 $(PICTURE) flow/picture.tcl > $(REVB_BUILD)/logs/picture.log 2>&1
+
+# Cell area by region
+.PHONY: regions
+
+REGIONS_DEF ?= $(FINAL_DEF)
+
+regions:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@REGIONS_DEF=$(REGIONS_DEF) REGIONS_REPORT=$(BUILD)/reports/regions.rpt $(PNR) -log $(BUILD)/logs/regions.log \
+	    flow/region_area.tcl > /dev/null || { tail -20 $(BUILD)/logs/regions.log; exit 1; }
+	@cat $(BUILD)/reports/regions.rpt
