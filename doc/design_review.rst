@@ -196,3 +196,78 @@ the project, each with its fix below.
        design, so its mutant runs don't carry the checks, and the four
        still survive there.
      - Runs record "Mutants", runs check-faults and mutants-2
+
+Hand-off review of release 1.0
+------------------------------
+
+Release 1.0 was read again as the chip's integration would read it: the
+README, the run records of the sign-off, the ECO and the hand-off views,
+the integration notes, the hand-off make rules and the ECO script. Both
+sign-offs stood. The hand-off had the faults below, and none of their
+fixes touches the RTL, the constraints or either layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - 20
+     - The timing models under-constrained both reset pins. At SS the
+       model asked ``tx_rst_n`` to settle 324.7 ps before the ``tx_clk``
+       edge where the block was closed to 543.4 ps (revision A), and
+       ``rx_rst_n`` -75.6 ps where the block needs 87.9 ps, so a chip
+       timed from the models would close its reset nets 160 to 220 ps
+       short.
+     - ``make handoff`` computes each reset pin's bound in the same
+       one-corner session as the model and writes it into the model's
+       setup check on that pin. The caveat in the integration notes is
+       gone.
+     - ``make handoff-check``, runs record "Hand-off read-back as a make
+       target"
+   * - 21
+     - The read-back of the hand-off views ran from scripts outside the
+       repository and could not be repeated.
+     - ``make handoff-check`` reads each LEF against its routed database
+       and each model against the flow's timing at the same corner,
+       prints the tables and fails past its tolerance. A generator in
+       ``tests/cases`` writes a model with one arc moved and a LEF with
+       one pin moved, and ``make handoff-check-faults`` shows the check
+       failing on each.
+     - ``make handoff-check-faults``, the same record
+   * - 22
+     - The hand-off held no routed database.
+     - Each revision's hand-off folder holds its routed database and DEF.
+     - ``make handoff``, integration notes "Hand-off views"
+   * - 23
+     - No shift-mode timing model was written, so scan shift could only be
+       timed from a table in a document.
+     - Each revision has a shift-mode model at SS and FF, each written in
+       a session of its own corner from the shift SDC without its driving
+       cell, and read back by the same check.
+     - ``make handoff-check``
+   * - 24
+     - The README named a tag that the repository does not hold.
+     - The README names each release by its commit in a release table.
+     - README, "Releases"
+   * - 25
+     - The frozen-RTL sign-off record said that 77.7 mW of the 112.4 mW
+       were the macros' stated 3 mW and 1.5 mW each, where eight and four
+       of them add to 30 mW.
+     - The sentence now gives the power report's groups as the sign-off
+       command printed them, in that record and in the integration notes.
+     - Runs record "Frozen RTL sign-off", run power-a1
+   * - 26
+     - Release 1.0 ran without its lock check, because its clean clone had
+       no locked copies beside it.
+     - Each release's clean clone is placed beside the locked copies, so
+       that the lock check is judged on every level.
+     - Runs record "Release 1.0.1"
+   * - 27
+     - A rebuild could not be compared with the release, since the release
+       record gave no digest.
+     - Each release's run record gives the SHA-256 of each level's final
+       DEF, routed netlist and GDS.
+     - Runs record "Release 1.0.1"

@@ -255,17 +255,53 @@ hold combinational arcs from ``tx_rst_n`` to ``tx_in_ready``,
 ``rx_out_sideband``. The block bounds each path from the pin to one period
 of its clock (941 and 1,000 ps), with the pin's own delay at 0 ps.
 
-The models also put a setup check on each reset pin, and that check is
-looser than the bound that the block was closed to, because it credits the
-block's clock insertion delay (run handoff-2). At SS the ``tx_rst_n`` pin
-must settle 543.4 ps (revision A) or 557.4 ps (revision B) before the
-``tx_clk`` edge at the pin, where the model asks 324.7 and 338.6 ps, and
-``rx_rst_n`` 87.9 and 105.6 ps before the ``rx_clk`` edge, where the model
-asks -75.6 and -60.0 ps. The chip must time the reset pins to these
-figures, or keep the block's ``set_max_delay`` bounds in a flat run.
-``tx_rst_n`` must be held low for at least two ``tx_clk`` edges, because
-the Tx flops take a synchronous reset. In scan shift ``scan_mode`` takes
-both synchronizers out, and the reset pins are timed as tester inputs.
+Each functional timing model carries this bound as the setup check of its
+reset pin, so a chip that times the reset pins against the models meets what
+the block was closed to. The check gives how long before the clock edge at
+the block's clock pin the reset pin must settle. It counts no clock latency
+and so does not change with the slew of the clock pin, while it grows a
+little with the slew of the reset pin itself. A flat run at the chip keeps
+the block's ``set_max_delay`` bounds on these pins instead. For a sharp edge
+at the pin the models give, in ps (written in run handoff-3 and read back in
+handoff-check-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - ``tx_rst_n`` rising
+     - ``tx_rst_n`` falling
+     - ``rx_rst_n`` rising
+   * - A, SS
+     - 529.98
+     - 543.41
+     - 87.93
+   * - A, TT
+     - 394.15
+     - 392.99
+     - 63.44
+   * - A, FF
+     - 319.69
+     - 315.21
+     - 50.73
+   * - B, SS
+     - 544.55
+     - 557.37
+     - 105.60
+   * - B, TT
+     - 404.71
+     - 403.76
+     - 76.02
+   * - B, FF
+     - 328.52
+     - 324.17
+     - 60.79
+
+The falling edge of ``rx_rst_n`` reaches only the clear pins of its
+synchronizer and, through the gate, ``rx_out_sideband``, so it has no setup
+check. ``tx_rst_n`` must be held low for at least two ``tx_clk`` edges,
+because the Tx flops take a synchronous reset. In scan shift ``scan_mode``
+takes both synchronizers out, and the reset pins are timed as tester inputs.
 
 Scan and test controls
 ----------------------
@@ -317,6 +353,16 @@ revisions. Capture at speed is not timed.
 
 Scan shift timing
 ~~~~~~~~~~~~~~~~~
+
+Each revision has shift-mode timing models at SS, TT and FF
+(``cso_shift_slow.lib``, ``cso_shift_typical.lib`` and
+``cso_shift_fast.lib``), written like the functional ones from
+``cso_shift.sdc`` without its driving cell. They hold the checks at
+``scan_in`` and the arcs to ``scan_out`` that the table below gives, and
+agree with it within 0.8 ps (run handoff-check-1). ``scan_en`` and
+``scan_mode`` are fixed by case analysis in this mode, so the models hold no
+check on them, and their rows below are the timing that the chip must meet
+at those two pins.
 
 The figures below come from the routed layouts of both revisions (revision A
 is route-3's layout, revision B the ECO on it), each timed with its SPEF at
@@ -431,7 +477,8 @@ timing models, because it also delays the clock pins. With it, revision A's
 ``scan_out[13:0]`` maximum at SS is 492.71 ps.
 
 The runs record "Hand-off views of both revisions" gives how these were
-measured (run handoff-2).
+measured (run handoff-2), and "Hand-off read-back as a make target" how
+``make handoff-check`` measured the ``scan_in`` and ``scan_out`` rows again.
 
 Power grid and bumps
 --------------------
@@ -554,12 +601,21 @@ the ECO's change count.
        pins on M4 to M7 where the layout has them, obstructions on every
        layer, and ``VDD`` and ``VSS`` as the M9 straps
    * - ``cso_slow.lib``, ``cso_typical.lib``, ``cso_fast.lib``
-     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C), functional mode only
+     - Timing models of the functional mode at SS (0.63 V, 100 C), TT
+       (0.70 V, 25 C) and FF (0.77 V, 0 C), with the reset bounds as the
+       reset pins' setup checks
+   * - ``cso_shift_slow.lib``, ``cso_shift_typical.lib``,
+       ``cso_shift_fast.lib``
+     - Timing models of the scan shift mode at the same corners
    * - ``cso.v``
      - Routed netlist, without fill cells
    * - ``cso.spef``
      - Extracted parasitics of the routed layout
+   * - ``cso.def``
+     - The routed layout with its fill cells, as DEF
+   * - ``cso.odb``
+     - The routed database in the router's own format, for a rerun of the
+       block's own steps. Other tools take ``cso.def``
    * - ``cso_func.sdc`` (A), ``cso_revb_func.sdc`` (B), ``cso_shift.sdc``
      - The block's constraints in the functional and scan shift modes
    * - ``eco_changes.txt`` (B only)
@@ -568,15 +624,23 @@ the ECO's change count.
        limit of 3% (eco-1)
 
 Each timing model is written from the routed layout and its SPEF in a
-session that loads its own corner alone, so the fast model keeps its own
-clock-to-output. The models hold setup and hold checks at the inputs and
-clock-to-output arcs at the outputs, against the ``tx_clk`` or ``rx_clk``
-pin, with the block's clock insertion delay inside them. The
+session that loads its own mode and corner alone, so the fast model keeps
+its own clock-to-output. The models hold setup and hold checks at the inputs
+and clock-to-output arcs at the outputs, against the ``tx_clk`` or
+``rx_clk`` pin, with the block's clock insertion delay inside them. The reset
+pins are the exception. Their functional setup checks are the block's
+bounds, which count no clock latency (see Resets). The
 clock-to-output arcs carry no OCV derate, so the chip's derate covers them
 as it covers any cell. The input checks keep the block's derate (5%, and
 10% on the macros) and leave out clock uncertainty, which the chip's SDC
 adds. The models leave out the port driving cell, which would otherwise
 be counted into every arc (about 14 ps at SS).
+
+``make handoff-check`` reads both sets back. It compares each LEF with its
+routed database (pins, pin shapes and layers, size, and the M9 straps), and
+each model with the flow's timing of its routed layout at the same corner,
+and fails where a model and the flow differ by more than 1 ps. The runs
+record "Hand-off read-back as a make target" gives its tables.
 
 The models are a summary, so the chip's final timing should also be run
 flat, with ``cso.v`` and ``cso.spef`` read into the block's instance
