@@ -274,3 +274,43 @@ budgets, which include the reset paths to the Tx out handshake.
      - 0 beyond stock classes
      - as release-1
      - Release 1.0 sign-off
+   * - build-1, both revisions
+     - 814a3fe
+     - make gds eco, final DEFs equal to release-1's
+     - +16.5 (flow)
+     - 0
+     - +4.9 (flow)
+     - 0
+     - 0 (router)
+     - 10,388.4
+     - Release 1.0.1
+   * - power-a1
+     - 814a3fe
+     - sign-off power check alone on build-1, 112.35 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Frozen RTL sign-off
+   * - handoff-3, handoff-check-1
+     - 165bfd9
+     - hand-off views of both revisions, read back by make handoff-check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Hand-off read-back as a make target
+   * - release-3, both revisions
+     - 165bfd9
+     - clean clone beside the locked copies: lock, rebuild, hand-off and its read-back
+     - +16.5 (flow)
+     - 0
+     - +4.9 (flow)
+     - 0
+     - 0 (router)
+     - 10,388.4
+     - Release 1.0.1
