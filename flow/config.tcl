@@ -36,26 +36,22 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 # Floorplan
 set site_name asap7sc7p5t
-set utilization_target 0.52
-set utilization_tolerance 0.03
-set aspect_target 1.5
-set aspect_tolerance 0.05
-set core_margin 1.08
 
-# Timing-driven placement and repair add to the synthesized area. The die is
-# sized for the area expected at placement, so we carry the growth measured
-# on the last full run (9,913 um2 placed from 9,471 um2 with scan flops).
-set placement_growth 0.047
+# Outline, macro row and placement density of the level that make names
+if {[info exists ::env(LEVEL)]} {
+  set level $::env(LEVEL)
+} else {
+  set level $design_name
+}
+set level_settings [file join [file dirname [info script]] levels $level.tcl]
+if {![file exists $level_settings]} {
+  error "no layout settings for level $level"
+}
+source $level_settings
 
-# Macro row
+# Macros
 set buffer_macro fakeram_256x128
 set store_macro fakeregfile_128x64
-set south_band 12.0
-set pair_channel 12.0
-set pair_gap 2.0
-set store_channel 12.0
-set store_gap 2.0
-set macro_halo 1.0
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -72,7 +68,6 @@ set rx_out_third middle
 
 # Passthrough stages
 set passthrough_instance u_passthrough
-set passthrough_density 0.55
 
 # Power grid
 set power_net VDD
@@ -96,7 +91,6 @@ set clock_route_layers {M4 M7}
 set power_layers {M8 M9}
 
 # Placement
-set place_density 0.62
 set place_seed 1
 set place_setup_margin 10
 set port_buffer BUFx4_ASAP7_75t_R

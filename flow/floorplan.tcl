@@ -87,7 +87,7 @@ set store_height [microns [$store_master getHeight]]
 
 # Row width and keep-out
 set row_width [expr {$macro_halo + 4 * (2 * $buffer_width + $pair_channel + $pair_gap) \
-  + 2 * $store_width + $store_channel + $macro_halo + 12 * $site_width}]
+  + 2 * $store_width + $store_channel + $macro_halo + $row_spare_sites * $site_width}]
 set keepout [expr {8 * ($buffer_width + 2 * $macro_halo) * ($buffer_height + 2 * $macro_halo) \
   + 4 * ($store_width + 2 * $macro_halo) * ($store_height + 2 * $macro_halo)}]
 
@@ -103,11 +103,23 @@ foreach pass {1 2} {
   set taps [expr {round($core_width / $aspect_target / $row_height) * (ceil($core_width / $tap_pitch) + 1)}]
 }
 set area_width $core_width
-if {$core_width < $row_width} {
-  set core_width $row_width
+if {[info exists die_size]} {
+  # A level with a fixed outline takes the rows and sites that fit inside
+  # it, and its macro row must fit as well
+  lassign $die_size fixed_width fixed_height
+  set core_width [expr {$fixed_width - 2 * $core_margin}]
+  if {$row_width > $core_width} {
+    error "macro row [format %.3f $row_width] um is wider than the [format %.3f $core_width] um core"
+  }
+  set sites [expr {int(floor($core_width / $site_width + 1e-6))}]
+  set rows [expr {int(floor(($fixed_height - 2 * $core_margin) / $row_height + 1e-6))}]
+} else {
+  if {$core_width < $row_width} {
+    set core_width $row_width
+  }
+  set sites [expr {int(ceil($core_width / $site_width))}]
+  set rows [expr {int(ceil($core_width / $aspect_target / $row_height))}]
 }
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_width / $aspect_target / $row_height))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set expected [expr {$needed / ($core_width * $core_height - $keepout)}]
