@@ -44,6 +44,9 @@ set third [expr {$die_width / 3.0}]
 set aspect [expr {$die_width / $die_height}]
 result outline [expr {[near $aspect $aspect_target $aspect_tolerance] && $die_width > $die_height}] \
   "die [format %.2f $die_width] x [format %.2f $die_height] um, aspect [format %.3f $aspect], target $aspect_target with the long edges north and south"
+set die_area [expr {$die_width * $die_height}]
+result outline_area [expr {$die_area <= $die_area_max}] \
+  "die area [format %.1f $die_area] um2, at most $die_area_max"
 
 # Macros, numbered by the indices in their names
 proc macros_of {master_name} {
