@@ -1,7 +1,11 @@
 # cso build: make synth, make check, make signoff
 
 TOP := cso
-BUILD := build/$(TOP)
+# The level that the layout targets build: cso (revision A) or cso_compact
+LEVEL ?= $(TOP)
+LEVELS := $(TOP) $(TOP)_compact
+BUILD := build/$(LEVEL)
+export LEVEL
 # The RTL's default, so that netlist, bench and equivalence agree unless make says otherwise
 SUM_ENGINES ?= $(shell sed -n 's/.*parameter int SUM_ENGINES = \([0-9]\).*/\1/p' rtl/cso.sv)
 
@@ -13,7 +17,7 @@ FINAL_DEF := $(BUILD)/6_final.def
 FINAL_GDS := $(BUILD)/6_final.gds
 
 .PHONY: synth floorplan place ci-flow equivalence early early-revb signoff own-checks-revb eco-changes eco-changes-faults \
-        rtl-checks-faults release \
+        rtl-checks-faults release check-compact signoff-level release-level \
         check design-check tools-present FORCE
 .DELETE_ON_ERROR:
 
@@ -80,7 +84,7 @@ $(EQ_DIR)/pass: $(call sum,$(PLACED_DEF) $(BUILD)/1_synth.v $(RTL_FILES) $(EQ_IN
 early: $(BUILD)/signoff-early/pass
 
 $(BUILD)/signoff-early/pass: $(call sum,$(PLACED_DEF) constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc \
-                                  signoff/$(TOP).toml signoff/$(TOP).limits.toml signoff/pending)
+                                  signoff/$(LEVEL).toml signoff/$(LEVEL).limits.toml signoff/pending)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(@D)
 	touch $@
 
@@ -98,7 +102,16 @@ design-check:
 
 # What CI runs on every landing
 check: tools-present design-check ci-flow equivalence early early-revb floorplan-check floorplan-check-faults \
-       own-checks own-checks-faults eco-changes-faults
+       own-checks own-checks-faults eco-changes-faults check-compact
+
+# The compact derivative through placement: its placed checks, equivalence,
+# early sign-off and floorplan check, and each level's floorplan check on
+# the other's layout, which must fail
+COMPACT := $(TOP)_compact
+COMPACT_MAKE = $(MAKE) --no-print-directory LEVEL=$(COMPACT) OWN_DIR=build/own-checks-compact
+
+check-compact: $(PLACED_DEF)
+	$(COMPACT_MAKE) ci-flow equivalence early floorplan-check floorplan-check-levels
 
 # The RTL checks of the bench, each on a copy of the RTL patched to break
 # the condition that it holds; they must all fail. Outside CI, about ten
@@ -119,6 +132,17 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
 	$(MAKE) --no-print-directory own-checks-faults CHECK_LAYOUT_DEF=$(FINAL_DEF) || status=1; \
 	$(SIGNOFF_RUN_REVB) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks-revb || status=1; \
+	$(COMPACT_MAKE) signoff-level || status=1; \
+	exit $$status
+
+# One level alone: the whole sign-off with its record, and our own checks on
+# its routed netlist, with utilization and aspect judged on its placed layout
+signoff-level: $(FINAL_DEF) $(FINAL_GDS)
+	status=0; \
+	$(SIGNOFF_RUN) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory floorplan-check || status=1; \
+	$(MAKE) --no-print-directory floorplan-check-routed || status=1; \
 	exit $$status
 
 # The release bars on both levels, once make signoff has recorded their
@@ -127,7 +151,11 @@ release: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
 	status=0; \
 	$(SIGNOFF_RUN) --release --out build/signoff-release/$(TOP) || status=1; \
 	$(SIGNOFF_RUN_REVB) --release --out build/signoff-release/$(TOP)_revb || status=1; \
+	$(COMPACT_MAKE) release-level || status=1; \
 	exit $$status
+
+release-level: $(FINAL_DEF) $(FINAL_GDS)
+	$(SIGNOFF_RUN) --release --out build/signoff-release/$(LEVEL)
 
 # Revision B's own checks: scan shift, four-state and SLVT share on its routed
 # netlist, its pin sides, and the instances that the ECO changed
