@@ -42,7 +42,7 @@ comma := ,
 space := $(subst x, ,x)
 
 # Sign-off
-SIGNOFF_RUN = $(SIGNOFF) run signoff/$(TOP).toml -j $(THREADS)
+SIGNOFF_RUN = $(SIGNOFF) run signoff/$(LEVEL).toml -j $(THREADS)
 SIGNOFF_RUN_REVB = $(SIGNOFF) run signoff/$(TOP)_revb.toml -j $(THREADS)
 
 # The tools that the build needs, checked before CI starts

@@ -1,14 +1,15 @@
 # Layout stages for the Makefile: floorplan, placement, clock trees, routing, GDS, hand-off views, checks, picture
 
-.PHONY: cts route gds eco handoff floorplan-check floorplan-check-revb floorplan-check-faults layout-picture final-pictures
+.PHONY: cts route gds eco handoff floorplan-check floorplan-check-revb floorplan-check-faults floorplan-check-routed \
+        floorplan-check-levels layout-picture congestion-map final-pictures
 
 # Content stamps as in the Makefile, which may define them after this file
 sum ?= $(patsubst %,$(BUILD)/sums/%.sha256,$(1))
 
 LAYOUT_NETLIST ?= $(BUILD)/1_synth.v
 LAYOUT_SDC ?= constraints/$(TOP)_func.sdc
-LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) RESULTS_DIR=$(BUILD) REPORTS_DIR=$(BUILD)/reports
-LAYOUT_PICTURE := $(BUILD)/$(TOP)_place.png
+LAYOUT_ENV = LEVEL=$(LEVEL) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) RESULTS_DIR=$(BUILD) REPORTS_DIR=$(BUILD)/reports
+LAYOUT_PICTURE := $(BUILD)/$(LEVEL)_place.png
 
 # Global placement of the full netlist may take eight threads
 PLACE_PNR = $(LAYPNR) -exit -no_init -no_splash -threads 8
@@ -16,13 +17,14 @@ PLACE_PNR = $(LAYPNR) -exit -no_init -no_splash -threads 8
 # laypnr draws no pictures, so openroad renders the DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
-FLOORPLAN_SCRIPTS := flow/config.tcl flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/config.tcl flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
+FLOORPLAN_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 
 # From the clock trees on, the scripts take laypnr's own options from this file
 LAYOUT_OPTIONS := tools/layout_options.tcl
-CTS_SCRIPTS := flow/config.tcl flow/setup.tcl flow/cts.tcl flow/report.tcl flow/clock_report.tcl $(LAYOUT_OPTIONS)
-ROUTE_SCRIPTS := flow/config.tcl flow/setup.tcl flow/route.tcl flow/report.tcl flow/clock_report.tcl $(LAYOUT_OPTIONS)
+CTS_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/cts.tcl flow/report.tcl flow/clock_report.tcl $(LAYOUT_OPTIONS)
+ROUTE_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/route.tcl flow/report.tcl flow/clock_report.tcl $(LAYOUT_OPTIONS)
 
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 CTS_DEF := $(BUILD)/4_cts.def
@@ -102,6 +104,7 @@ eco: $(REVB_FINAL_DEF)
 
 $(REVB_FINAL_DEF) $(REVB_FINAL_NETLIST) $(REVB_FINAL_DB) $(REVB_FINAL_SPEF) &: \
         $(call sum,$(FINAL_DB) $(FINAL_SPEF) $(REVB_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS))
+	@test "$(LEVEL)" = "$(TOP)" || { echo "revision B is an ECO on revision A's layout, not on $(LEVEL)'s"; exit 1; }
 	@mkdir -p $(REVB_BUILD)/logs $(REVB_BUILD)/reports
 	RESULTS_DIR=$(REVB_BUILD) REPORTS_DIR=$(REVB_BUILD)/reports START_DB=$(FINAL_DB) START_SPEF=$(FINAL_SPEF) \
 	    SDC=$(REVB_SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) ECO_OPTIONS=$(ECO_OPTIONS) \
@@ -307,7 +310,7 @@ handoff-check-faults: $(call sum,$(BUILD)/handoff/$(TOP).lef $(BUILD)/handoff/$(
 	@echo "handoff_check_faults: PASS the check fails on a moved pin, a moved arc and the models without the bound"
 
 # Floorplan and scan targets on the placed layout
-floorplan-check: $(call sum,$(PLACED_DEF) tests/check_floorplan.tcl flow/config.tcl)
+floorplan-check: $(call sum,$(PLACED_DEF) tests/check_floorplan.tcl flow/config.tcl $(LEVEL_SETTINGS))
 	@mkdir -p $(BUILD)/logs
 	@CHECK_DEF=$(PLACED_DEF) $(PNR) -log $(BUILD)/logs/check_floorplan.log tests/check_floorplan.tcl > /dev/null; \
 	    status=$$?; grep -h "^PASS\|^FAIL\|^check_floorplan:" $(BUILD)/logs/check_floorplan.log; exit $$status
@@ -337,11 +340,47 @@ floorplan-check-revb: $(call sum,$(REVB_FINAL_DEF) tests/check_floorplan.tcl flo
 	    tests/check_floorplan.tcl > /dev/null; \
 	    status=$$?; grep -h "^PASS\|^FAIL\|^SKIP\|^check_floorplan:" $(REVB_BUILD)/logs/check_floorplan.log; exit $$status
 
+# The same targets on the level's routed layout
+floorplan-check-routed: $(call sum,$(FINAL_DEF) tests/check_floorplan.tcl flow/config.tcl $(LEVEL_SETTINGS))
+	@mkdir -p $(BUILD)/logs
+	@CHECK_DEF=$(FINAL_DEF) CHECK_ROUTED=1 $(PNR) -log $(BUILD)/logs/check_floorplan_routed.log \
+	    tests/check_floorplan.tcl > /dev/null; \
+	    status=$$?; grep -h "^PASS\|^FAIL\|^SKIP\|^check_floorplan:" $(BUILD)/logs/check_floorplan_routed.log; exit $$status
+
+# Each level's check must fail on the other level's placed layout
+OTHER_LEVEL := $(firstword $(filter-out $(LEVEL),$(LEVELS)))
+OTHER_PLACED_DEF := build/$(OTHER_LEVEL)/3_place.def
+
+floorplan-check-levels: $(PLACED_DEF) tests/check_floorplan.tcl flow/config.tcl
+	@$(MAKE) --no-print-directory LEVEL=$(OTHER_LEVEL) $(OTHER_PLACED_DEF) > /dev/null
+	@mkdir -p $(BUILD)/logs
+	@for pair in $(LEVEL):$(OTHER_PLACED_DEF) $(OTHER_LEVEL):$(PLACED_DEF); do \
+	    log=$(BUILD)/logs/check_floorplan_$${pair%%:*}_on_other.log; \
+	    if LEVEL=$${pair%%:*} CHECK_DEF=$${pair#*:} $(PNR) -log $$log tests/check_floorplan.tcl > /dev/null; then \
+	        echo "floorplan check of $${pair%%:*} passed $${pair#*:}"; exit 1; \
+	    fi; \
+	    echo "$${pair%%:*} settings on $${pair#*:}:"; grep -h "^FAIL\|^check_floorplan:" $$log; \
+	done
+
 # Picture of the placed layout
 layout-picture: $(LAYOUT_PICTURE)
 
 $(LAYOUT_PICTURE): $(call sum,$(PLACED_DEF) flow/picture.tcl)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# Congestion map of the placed layout. Its heat map needs the viewer
+# running, offscreen.
+CONGESTION_PICTURE := $(BUILD)/$(LEVEL)_congestion.png
+CONGESTION_CSV := $(BUILD)/reports/3_place_congestion.csv
+
+congestion-map: $(CONGESTION_PICTURE)
+
+$(CONGESTION_PICTURE): $(call sum,$(PLACED_DEF) flow/congestion_map.tcl flow/congestion_png.py)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	PICTURE_DEF=$(PLACED_DEF) CONGESTION_CSV=$(CONGESTION_CSV) QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -threads $(THREADS) -exit flow/congestion_map.tcl \
+	    > $(BUILD)/logs/congestion_map.log 2>&1 || { tail -5 $(BUILD)/logs/congestion_map.log; exit 1; }
+	python3 flow/congestion_png.py $(CONGESTION_CSV) $@ | tee $(BUILD)/reports/3_place_congestion.txt
 
 # Both revisions' routed layouts, side by side in the records
 FINAL_PICTURES := $(BUILD)/$(TOP)_final.png $(REVB_BUILD)/$(TOP)_revb_final.png
