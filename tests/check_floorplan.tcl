@@ -215,10 +215,28 @@ result taps [expr {[llength $faults] == 0}] \
   [expr {[llength $faults] ? "[llength $faults] rows, such as [lindex $faults 0]" : "[llength [$block getRows]] rows, each cell within [format %.1f $worst] um of a tap in its row"}]
 
 # Utilization: cells and taps over the core less the macros and their halos
-set free [expr {[um [$core dx]] * [um [$core dy]]}]
+# Halos of back-to-back macros may overlap, so their overlaps are added back
+set halo_boxes {}
 foreach inst [concat $buffers $stores] {
   set box [$inst getBBox]
-  set free [expr {$free - ([um [$box getDX]] + 2 * $macro_halo) * ([um [$box getDY]] + 2 * $macro_halo)}]
+  set halo [expr {round($macro_halo * $dbu)}]
+  lappend halo_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set free [expr {[um [$core dx]] * [um [$core dy]]}]
+foreach halo_box $halo_boxes {
+  lassign $halo_box x1 y1 x2 y2
+  set free [expr {$free - [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
+}
+for {set i 0} {$i < [llength $halo_boxes]} {incr i} {
+  lassign [lindex $halo_boxes $i] x1 y1 x2 y2
+  for {set j [expr {$i + 1}]} {$j < [llength $halo_boxes]} {incr j} {
+    lassign [lindex $halo_boxes $j] a1 b1 a2 b2
+    set dx [expr {min($x2, $a2) - max($x1, $a1)}]
+    set dy [expr {min($y2, $b2) - max($y1, $b1)}]
+    if {$dx > 0 && $dy > 0} {
+      set free [expr {$free + [um $dx] * [um $dy]}]
+    }
+  }
 }
 set utilization [expr {$cell_area / $free}]
 set utilization_text "[format %.1f [expr {100 * $utilization}]]% ($cells cells and taps, [format %.0f $cell_area] of [format %.0f $free] um2)"
