@@ -120,8 +120,11 @@ for {set m 0} {$m < 8} {incr m} {
 }
 set store_boxes [lmap inst $stores {$inst getBBox}]
 lassign $store_boxes bank0_left bank0_right bank1_left bank1_right
-if {[$bank0_left xMin] < [[[lindex $buffers 7] getBBox] xMax]} {
+set store_space [expr {[um [$bank0_left xMin]] - [um [[[lindex $buffers 7] getBBox] xMax]]}]
+if {$store_space < 0} {
   lappend faults "the register files are not east of the buffer row"
+} elseif {![near $store_space $pair_gap 0.1]} {
+  lappend faults "[format %.2f $store_space] um between column 7 and the register files, not $pair_gap"
 }
 if {![near [um [$bank0_right xMin]] [expr {[um [$bank0_left xMax]] + $store_channel}] 0.1]} {
   lappend faults "the register file channel is not $store_channel um"
