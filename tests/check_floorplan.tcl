@@ -424,11 +424,12 @@ proc clock_root {net} {
   return ""
 }
 
-# Next scan flops on a net, through buffers and inverters
+# Next scan flops on a net, through buffers and inverters. Hold repair can
+# string a dozen or more delay cells into a short scan link.
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
     set next {}
     foreach current $nets {
       foreach iterm [$current getITerms] {
