@@ -140,7 +140,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
 signoff-level: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF_RUN) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT_DEF=$(FINAL_DEF) FOURSTATE_GATES="1_synth 6_final" || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory floorplan-check-routed || status=1; \
 	exit $$status
