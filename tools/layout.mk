@@ -197,11 +197,17 @@ handoff_files = $(addprefix $(1)/handoff/$(TOP),.gds .v .spef .odb .def .lef \
 $(eval $(call handoff_views,$(BUILD),$(LAYOUT_SDC)))
 $(eval $(call handoff_views,$(REVB_BUILD),$(REVB_SDC)))
 
-# Revision B's views carry the ECO's instance-change count
-HANDOFF_VIEWS := $(call handoff_files,$(BUILD),$(LAYOUT_SDC)) $(call handoff_files,$(REVB_BUILD),$(REVB_SDC)) \
-                 $(REVB_BUILD)/handoff/eco_changes.txt
+# Revision A's make builds revision B's views too, which carry the ECO's
+# instance-change count, and then the compact derivative's
+HANDOFF_VIEWS := $(call handoff_files,$(BUILD),$(LAYOUT_SDC))
+ifeq ($(LEVEL),$(TOP))
+HANDOFF_VIEWS += $(call handoff_files,$(REVB_BUILD),$(REVB_SDC)) $(REVB_BUILD)/handoff/eco_changes.txt
+endif
 
 handoff: $(HANDOFF_VIEWS)
+ifeq ($(LEVEL),$(TOP))
+	@$(MAKE) --no-print-directory LEVEL=$(TOP)_compact handoff
+endif
 
 $(REVB_BUILD)/handoff/eco_changes.txt: $(REVB_BUILD)/eco_changes.txt
 	@mkdir -p $(@D)
@@ -266,11 +272,19 @@ handoff_check_run = \
 	    CHECK_MODEL_DIR=$(1)/handoff-check CHECK_FLOW_DIR=$(1)/handoff-check CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
 	    tclsh $(HANDOFF_CHECK) || status=1;
 
+ifeq ($(LEVEL),$(TOP))
 handoff-check: $(HANDOFF_VIEWS) $(call handoff_check_figures,$(BUILD)) $(call handoff_check_figures,$(REVB_BUILD))
 	@status=0; \
 	$(call handoff_check_run,$(BUILD),Revision A) \
 	$(call handoff_check_run,$(REVB_BUILD),Revision B) \
+	$(MAKE) --no-print-directory LEVEL=$(TOP)_compact handoff-check || status=1; \
 	exit $$status
+else
+handoff-check: $(HANDOFF_VIEWS) $(call handoff_check_figures,$(BUILD))
+	@status=0; \
+	$(call handoff_check_run,$(BUILD),$(LEVEL)) \
+	exit $$status
+endif
 
 # The same check on bad views that tests/cases/handoff_faults.tcl writes from
 # revision A's: a LEF with one pin moved and a slow model with one arc moved.
