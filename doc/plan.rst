@@ -722,3 +722,408 @@ cells by their connections, not by their names.
 
 The result, 658 of 75,501 instances changed (0.87%), and the figures before
 and after are in the runs record "Revision B ECO".
+
+Compact derivative
+------------------
+
+The compact derivative, level ``cso_compact``, is revision A in a smaller
+die. It keeps revision A's frozen RTL, clocks, modes, port budgets and pin
+sides (the passthrough exits on the middle third), and its die must be at
+most 30,670 um2, 90% of revision A's 34,080 um2, still about 1.5:1 with its
+long edges north and south. It is signed off as a level of its own, with
+its configuration in ``signoff/cso_compact.toml`` and its build in
+``build/cso_compact``. Revision A and revision B stay as they are, byte for
+byte. The flow reads the derivative's floorplan, placement and check figures
+from a settings file of its own, and no script is copied.
+
+Revision A's die follows from its synthesized cell area at the
+specification's 52% utilization. The derivative's die is fixed in its
+settings instead, because its goal is an area bound and its width must hold
+the bump lattice. The same cells cannot reach 52% in it: 9,838 um2 of cells
+and taps at 52% need 18,919 um2 of free core, and with the macros and their
+halos (13,862.8 um2) that is a core of 32,782 um2, more than the whole
+30,670 um2 that the derivative may take. Its utilization is therefore an
+outcome of its outline, 61.5% at placement, which its floorplan check holds
+to its own figure. The 52% stays revision A's target, and every other target
+of the derivative is revision A's. If the macro row does not fit
+the fixed core, the floorplan script must stop rather than widen the core.
+
+We sized the derivative from revision A's cell area by region, measured by
+``flow/region_area.tcl`` (``make regions``) on revision A's placed and routed
+DEF as rebuilt at commit 814a3fe, which reproduces route-3 (65,516 placed
+cells at 52.1%, 10,388.4 um2 routed). That measurement is run regions-1.
+The script finds the macros by master, the core and the fences in the DEF,
+splits each cell's area between the regions it overlaps, and counts fill and
+taps apart.
+
+Outline
+~~~~~~~
+
+The die is 216.486 by 141.480 um (30,628 um2, aspect 1.530), with a core of
+3,969 sites by 516 rows (214.326 by 139.320 um) inside revision A's 1.08 um
+margin. That is 89.9% of revision A's die and 42 um2 under the goal.
+
+The outline comes from the bump lattice. The feed points take
+floor((W - 16) / 25) lattice columns and floor((H - 16) / 25) lattice rows.
+The width needs 8 columns, so W must be 216 um or more (with 7 the VDD bumps
+fall from 15 to 12), and the height needs 5 rows, so H must be 141 um or
+more (with 4 the VSS bumps fall from 12 to 8). At 30,670 um2 both hold only
+for W between 216 and about 217.2 um. We take half a micron above 216 um,
+and the height is then the most that the goal allows in whole rows, with
+0.48 um above 141 um. A 517th row would make the die 30,687 um2.
+
+The average utilization of this die, 61.5% at placement, would allow a
+smaller one. The north region rules that out, since it reaches 63% at
+placement and 66% routed in this die (see "Density by region").
+
+Macro row
+~~~~~~~~~
+
+The floorplan script sizes the row as
+
+.. math::
+
+   h + 4\,(2 w_b + c_p + g_p) + 2 w_s + c_s + h + n\,s
+
+with halo h, buffer width w_b = 16.72 um and register-file width
+w_s = 8.36 um from the LEFs, pair channel c_p, pair gap g_p, register-file
+channel c_s and n spare sites of s = 0.054 um. Revision A's settings give
+1 + 4 (33.44 + 12 + 2) + 16.72 + 12 + 1 + 0.648 = 221.128 um, 6.8 um more
+than the derivative's core (8.7 um more than the core of a 214.6 um die). We
+take 8.4 um out of it, 1.6 um more than needed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 10 46
+
+   * - Setting
+     - Revision A
+     - Derivative
+     - Row (um)
+     - Reason
+   * - Pair gap, between pairs and between the last pair and the register
+       files
+     - 2.0 um
+     - 0.5 um
+     - -6.0
+     - Back-to-back macros have no pins on the sides that face each other,
+       and in regions-1 each gap held 1.5 um2 of free area and no cell. The
+       macros now stand inside each other's 1 um halos.
+   * - Pair channel
+     - 12.0 um
+     - 11.6 um
+     - -1.6
+     - 9.6 um of rows between the halos, against 10 um in revision A
+   * - Register-file channel
+     - 12.0 um
+     - 11.6 um
+     - -0.4
+     - As the pair channels. Only 6.8 um had to go, so this 0.4 um could
+       have stayed, and this channel is the densest region (77% routed).
+       It routed with no router violation and met timing, so it was kept.
+   * - Spare sites
+     - 12
+     - 4
+     - -0.4
+     - The row's slack, kept so that the register files stay off the core's
+       east edge
+   * - Macro halo, gap between the register-file banks (vertical), south
+       band
+     - 1.0, 2.0, 12.0 um
+     - 1.0, 2.0, 12.0 um
+     - 0
+     - Unchanged. A 0.5 um halo was tried and left the router 724
+       violations, 628 of them at the register files' pins (runs record
+       "Compact derivative outline").
+
+The row is then 1 + 4 (33.44 + 11.6 + 0.5) + 16.72 + 11.6 + 1 + 0.216 =
+212.696 um, 1.6 um inside the core. The floorplan script places the macros
+as below (floorplan of build compact-3). The row ends, with its halo, 1.9 um
+short of the core's east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - x (um)
+     - Width between macros (um)
+   * - Buffer columns 0 to 7
+     - 2.106, 30.402, 47.628, 75.924, 93.150, 121.446, 138.672, 166.968
+     - channels 11.576, gaps 0.506
+   * - Register files, both banks
+     - 184.194 (mirrored), 204.174
+     - channel 11.620
+
+The register files stay two high at the east end of the row, the upper bank
+at y = 48.624 um. The pair is 33.6 + 2.06 + 33.6 + 2 x 1 = 71.26 um tall with
+its halos, and the north region is 42.44 um tall, so the pair can't move
+there.
+
+Pins
+~~~~
+
+Every group keeps revision A's edge and rule. Pins alternate between two
+layers, so a layer carries every second pin, and its track pitch (0.048 um
+on M4 and M5, 0.064 um on M6 and M7) is the least distance between them.
+Spans run from the first pin's centre to the last one's, as placed in the
+floorplan of build compact-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 34 16 16
+
+   * - Group
+     - Pins
+     - Span (um)
+     - Step, derivative (um)
+     - Step, revision A (um)
+   * - Tx in, north, western third
+     - 682
+     - 1.068 to 71.120 (third at 72.16)
+     - 0.103
+     - 0.107
+   * - Rx out, north, middle third
+     - 560
+     - 73.212 to 143.248
+     - 0.125
+     - 0.131
+   * - Tx out, each segment under half its channel
+     - 69
+     - 5.44 each, 18.972 to 166.812 in all
+     - 0.080
+     - 0.084
+   * - Tx out handshake, west of segment 0
+     - 3
+     - 17.964 to 18.492
+     - 0.264
+     - 0.264
+   * - Rx in, south, between the pins of segments 3 and 4
+     - 560
+     - 77.148 to 108.816
+     - 0.057
+     - 0.059
+   * - Counters, under the register files
+     - 32
+     - 184.620 to 212.112
+     - 0.887
+     - 0.90
+   * - Clocks, resets and scan, west, above the macro row
+     - 38
+     - y from 100.476 to 137.872
+     - 1.011
+     - 1.267
+
+The tightest group is Rx in, whose pins stand 0.114 um apart on each layer,
+1.8 times M7's track pitch.
+
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+At 216.486 by 141.480 um the lattice has floor(200.486 / 25) = 8 columns and
+floor(125.48 / 25) = 5 rows of 25 um steps, as in revision A. So the die
+keeps 15 VDD and 12 VSS bumps, now with VDD at x = 8.24 + 50i and
+y = 8.24 + 50j um and VSS 25 um further in both. The feed points must be
+generated again from the derivative's floorplan DEF for its own sign-off
+configuration.
+
+The register file in the south-east corner (``gen_bank[0].gen_half[1]``)
+set revision A's worst VSS drop, 13.2 mV (signoff-3). Distances from its
+centre:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Revision A
+     - Derivative
+     - A 214.6 um die
+   * - Bump columns, VDD bumps
+     - 8, 15
+     - 8, 15
+     - 7, 12
+   * - Nearest VDD bump (um)
+     - 17.1
+     - 21.5
+     - 44.2
+   * - Second VDD bump (um)
+     - 33.6
+     - 28.5
+     - 47.9
+   * - Nearest VSS bump (um)
+     - 30.0
+     - 25.4
+     - 14.0
+
+Its VSS bump comes 4.6 um closer. Its nearest VDD bump is 4.4 um further, and
+the next one 5 um nearer. The drop is judged by the sign-off ir check on both
+rails, and its figures are estimates, since the macros have a typical view
+only. As in revision A, the sign-off adds the specification's 3 mW and 1.5
+mW for each macro to its Liberty power (about 78 mW for the twelve), so the
+drop is judged with more macro power than the specification states.
+Revision A's worst VDD point lay in the fourth pair's channel, whose cells
+grow from at most 464.8 to 513.0 um2 in the derivative, and its worst VSS
+point at the south-east register file.
+
+Density by region
+~~~~~~~~~~~~~~~~~
+
+The derivative keeps revision A's south band, fences and row height, so the
+lost area comes almost all out of the north region, which shrinks from
+11,258.6 to 8,706.3 um2 of free area while its logic stays where Tx in and
+the trees put it. Each region's figures below are those of ``make regions``
+on revision A (regions-1) and on the derivative's placed and routed layouts
+(build compact-3, run regions-2). Utilization counts cells and taps over the
+free area, and fill is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 14 24
+
+   * - Region
+     - Revision A free (um2)
+     - Revision A placed, routed
+     - Derivative free (um2)
+     - Derivative placed, routed
+   * - North region, outside the exit fence
+     - 11,258.6
+     - 52.7%, 54.7%
+     - 8,706.3
+     - 63.0%, 66.0%
+   * - Passthrough exit fence
+     - 385.4
+     - 53.2%, 53.5%
+     - 389.7
+     - 52.6%, 52.7%
+   * - Pair channels 0 to 3, each
+     - 860.7
+     - 45.9 to 54.0%, 52.1 to 60.9%
+     - 823.5
+     - 57.9 to 62.3%, 63.6 to 67.0%
+   * - Register files' channel
+     - 713.7
+     - 65.2%, 68.1%
+     - 686.7
+     - 73.3%, 77.3%
+   * - Above the register files
+     - 423.2
+     - 63.6%, 68.0%
+     - 410.3
+     - 73.7%, 77.2%
+   * - Strip east of the register files
+     - 240.8
+     - 5.5%, 5.7%
+     - 175.8
+     - 15.8%, 15.8%
+   * - South band, outside the entry fence
+     - 2,060.4
+     - 51.0%, 53.3%
+     - 1,963.5
+     - 57.7%, 60.4%
+   * - Passthrough entry fence
+     - 368.4
+     - 56.7%, 81.0%
+     - 368.4
+     - 56.3%, 71.8%
+   * - Whole core
+     - 18,916.5
+     - 52.1%, 55.4%
+     - 15,997.1
+     - 61.5%, 65.2%
+
+Each channel held 766 to 840 registers in regions-1 (377 to 390 of write
+staging, 251 to 258 of read staging, 113 to 167 of insertion, up to 73 of
+the egress and up to 48 of the checksum path), and the derivative's hold 741
+to 909 (regions-2). The placer moved some of the north region's logic into the
+channels and the south band, which is why they fill more than their lost
+width alone would give. The register files' channel and the region above it
+are the densest parts of the core at 77% routed, and they routed with no
+router violation.
+
+Global placement runs at a density of 0.70 (revision A 0.62, 10 points over
+its average), and the fences keep their density of 0.55. The floorplan
+script sizes each fence from its registers at that density, so the fences
+are not copies of revision A's. The entry fence spans the Rx in pins over
+the south band (34.1 by 10.8 um). The exit fence runs from the middle of
+the north edge to the middle of its eastern third, 72.16 um here against
+75.13 um in revision A, and takes as many whole rows as its 560 registers
+need at 0.55, 20 rows (5.40 um) against revision A's 19 (5.13 um). No congestion guard
+was needed. The flow's own placement report counts the overlap of two halos
+twice and reads 63.5%, against 61.5% here and in the floorplan check.
+
+Judged before detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is judged at the placement stage's trial global route and again
+at the routing stage's global route, before detailed routing starts.
+Detailed routing starts only with overflow 0 on every layer, no area above
+120% of what detailed routing can fill, at most 2.5% of the die above 100%,
+and setup at SS within 10 ps of 0 after the repair at global route. The
+margins rest on revision A, whose setup rose by 8.7 ps from global route to
+the routed flow report and by 9.3 ps more at sign-off (route-3, signoff-3).
+The congestion map of the placed layout (``make congestion-map``) shows
+where the crowding lies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Revision A, rebuilt for regions-1
+     - Derivative, compact-3
+   * - Overflow, every layer
+     - 0 at placement and at routing
+     - 0 at placement and at routing
+   * - Tightest area
+     - 116% at (131.1, 6.8) um in the south band at placement, 116% at
+       (110.6, 12.5) um over the entry fence at routing
+     - 118% at (108.3, 139.1) um under the north edge, west end of the exit
+       fence, at placement and at routing
+   * - Share of the die above 100%
+     - 1.0% at placement, 1.2% at routing
+     - 1.7% at placement, 2.1% at routing
+   * - Routing usage, all layers
+     - 21.55% at placement, 22.19% at routing
+     - 24.07% at placement, 24.82% at routing
+   * - Setup at SS, tx_clk, in the flow
+     - +46.5 ps at placement, +7.8 ps at global route, +16.5 ps routed
+     - +34.7 ps at placement, -7.5 ps at global route, +13.4 ps routed
+   * - Hold at FF, tx_clk, in the flow
+     - +4.9 ps routed
+     - +5.8 ps routed
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+The derivative's floorplan check holds its placed layout to these figures,
+and each level's check must be seen to fail on the other level's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision A
+     - Derivative
+   * - Utilization at placement
+     - 52% +/- 3 (52.1%)
+     - 62% +/- 3 (61.5%)
+   * - Die area
+     - at most 34,100 um2 (34,080 um2)
+     - at most 30,670 um2 (30,628 um2)
+   * - Aspect, long edges north and south
+     - 1.5 +/- 0.05 (1.491)
+     - 1.5 +/- 0.05 (1.530)
+   * - Pair channel, pair gap, register-file channel (+/- 0.1 um)
+     - 12, 2, 12 um
+     - 11.6, 0.5, 11.6 um
+   * - Macro halo, as keep-out
+     - 1.0 um
+     - 1.0 um
+   * - South band (+/- 0.3 um)
+     - 12 um (11.88 placed)
+     - 12 um (11.88 placed)
+
+Every other item of the check (pin sides and spans, macro orientation, taps,
+scan chains, passthrough stages and layers) is the same rule at both levels.
