@@ -271,3 +271,131 @@ fixes touches the RTL, the constraints or either layout.
      - Each release's run record gives the SHA-256 of each level's final
        DEF, routed netlist and GDS.
      - Runs record "Release 1.0.1"
+
+Compact derivative
+------------------
+
+The plan's part on the compact derivative was reviewed against the
+requirements, the released specification, the floorplan and grid scripts
+and revision A's sign-off record (rows D1 to D5). The specification's
+section "Compact derivative" was then read by a reviewer who had only the
+requirements and the specification (rows D6 to D14). Each row's fix is in
+the specification or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - With revision A's channels and gaps the row is 221.1 um, 8.7 um more
+       than the core of a 214.6 um die. Trimming the four channels alone
+       leaves it too wide, and the script would widen the core past the
+       area goal. The register files can't leave the row, as their pair is
+       71.2 um tall against a 42.4 um north region.
+     - The die is fixed at 216.5 by 141.5 um in the derivative's settings,
+       the row loses 8.4 um (the gaps between back-to-back macros go from 2
+       to 0.5 um, the channels from 12 to 11.6 um, the spare sites from 12
+       to 4), and the floorplan script stops if the row does not fit.
+     - Floorplan check of compact-3 (macro row, die area 30,628 um2)
+   * - D2
+     - serious
+     - Below a die width of 216 um the lattice loses a bump column, VDD
+       falls from 15 to 12 bumps and the south-east register file's
+       nearest VDD bump moves from 17 to 43 um.
+     - The width is 216.5 um, and the feed points are generated from the
+       derivative's own floorplan: 15 VDD and 12 VSS bumps.
+     - Sign-off ir check of run signoff-compact-1
+   * - D3
+     - serious
+     - The lost height comes out of the north region, which holds the
+       trees, the CRC, the Tx in fan-out and the passthrough crossing, while
+       the average utilization hides it.
+     - Revision A's cell area was measured by region (regions-1), and the
+       derivative's placed and routed densities by region are recorded
+       (regions-2): the north region reads 63.0% placed and 66.0% routed.
+       The outline was judged at placement and global route.
+     - Runs record "Compact derivative outline", runs compact-1 to compact-3
+   * - D4
+     - minor
+     - The floorplan check holds utilization to 52 +/- 3% and placement
+       density is 0.62, below the derivative's utilization.
+     - The derivative has its own settings file: utilization 62 +/- 3%,
+       placement density 0.70, die area at most 30,670 um2.
+     - Each level's floorplan check fails on the other's layout (``make
+       check``)
+   * - D5
+     - minor
+     - 30,700 um2 is 9.9% under revision A's die, and the plan still gave
+       a worst latency of 10 cycles with a stage to spare.
+     - The goal is 30,670 um2, and the plan says the bench measures 11
+       cycles against the bound of 11. The derivative keeps the frozen RTL.
+     - Sign-off goals check and bench latency of signoff-compact-1
+   * - D6
+     - serious
+     - Setup at SS was -7.5 ps at global route, and the section gave no
+       timing figure to judge before detailed routing.
+     - The section requires setup within 10 ps of 0 after repair at global
+       route, and records setup and hold as routed.
+     - Sign-off slack check of signoff-compact-1
+   * - D7
+     - serious
+     - The requirements ask for 52% utilization, which these cells can't
+       reach in a 30,670 um2 die (they would need a 32,782 um2 core).
+     - The section derives this and states that the derivative's
+       utilization is an outcome of its outline goal. The README says so.
+     - Specification, "Compact derivative"
+   * - D8
+     - serious
+     - The congestion figures were only read against revision A's, with no
+       bound, so they could not fail.
+     - Detailed routing starts only with overflow 0, no area above 120%
+       and at most 2.5% of the die above 100%.
+     - Global route of compact-3 (0, 118%, 2.1%)
+   * - D9
+     - minor
+     - The row is cut by 8.4 um where 6.8 um must go, and the register
+       files' channel, the densest region, loses 0.4 um.
+     - None. The channel routed with no router violation at 77% and met
+       timing, so the layout was kept.
+     - Router violations of compact-3, regions-2
+   * - D10
+     - minor
+     - The section said a wider die would only cost height, but above
+       about 217.2 um the height falls under 141 um and the VSS bumps drop
+       from 12 to 8.
+     - Both lattice conditions are stated, W of 216 um or more and H of
+       141 um or more.
+     - Feed points of signoff/cso_compact.toml (15 and 12 bumps)
+   * - D11
+     - minor
+     - The register-file gap was given as 2.0 um, while the row puts the
+       register files 0.5 um east of the last pair.
+     - The section names the pair gap (also before the register files) and
+       the vertical gap between the banks apart, and the floorplan check
+       holds the gap before the register files to the pair gap.
+     - Floorplan check of compact-3
+   * - D12
+     - minor
+     - No drop was estimated for the derivative, and the sign-off's macro
+       power is the Liberty figure plus the specification's.
+     - The section says where revision A's worst points lay and how the
+       macro power is counted. The drop is judged at sign-off.
+     - Sign-off ir check of signoff-compact-1
+   * - D13
+     - minor
+     - The section said the derivative keeps revision A's fences, but the
+       exit fence is 20 rows by 72.16 um against 19 by 75.13 um.
+     - The section gives how the script sizes each fence and both sizes.
+     - Floorplan of compact-3
+   * - D14
+     - minor
+     - Small figures disagreed: the Tx out span, the channels' register
+       counts, two bump distances of a 214.6 um die.
+     - Corrected.
+     - Specification text
