@@ -16,6 +16,23 @@ cso,setup_slack_ns,0.02578
 cso,synth_cells,59155
 cso,timed_endpoints,49484
 cso,wire_length_um,678385
+cso_compact,bench_latency_cycles,11
+cso_compact,bench_steady_end_ns,4145.6
+cso_compact,bench_steady_start_ns,291.2
+cso_compact,bench_throughput_gbps,544.1
+cso_compact,cell_area_um2,10347.3
+cso_compact,core_area_um2,29859.9
+cso_compact,die_area_um2,30628.4
+cso_compact,excepted_endpoints,1042
+cso_compact,exceptions,8
+cso_compact,hold_slack_ns,0.006146
+cso_compact,max_delays_ns,1.941
+cso_compact,period_ns,0.941
+cso_compact,power_mw,112.469
+cso_compact,setup_slack_ns,0.019941
+cso_compact,synth_cells,59155
+cso_compact,timed_endpoints,49484
+cso_compact,wire_length_um,658397
 cso_revb,bench_latency_cycles,11
 cso_revb,bench_steady_end_ns,4145.6
 cso_revb,bench_steady_start_ns,291.2
