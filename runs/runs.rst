@@ -314,3 +314,63 @@ budgets, which include the reset paths to the Tx out handshake.
      - 0 (router)
      - 10,388.4
      - Release 1.0.1
+   * - regions-1
+     - 814a3fe
+     - cell area by region of revision A, placed and routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,772.6 placed
+     - Compact derivative outline
+   * - compact-1
+     - before 42c8eef
+     - compact derivative, first row, to GDS
+     - +13.4 (flow)
+     - 0
+     - +5.8 (flow)
+     - 0
+     - 0 (router)
+     - 10,347.3
+     - Compact derivative outline
+   * - compact-2
+     - before 42c8eef
+     - compact derivative, 0.5 um halos, detailed route
+     - +7.9 at global route
+     - 0
+     - not extracted
+     - 0
+     - 724 (router)
+     - n/a
+     - Compact derivative outline
+   * - compact-3
+     - 42c8eef
+     - compact derivative as committed, to GDS, equal to compact-1
+     - +13.4 (flow)
+     - 0
+     - +5.8 (flow)
+     - 0
+     - 0 (router)
+     - 10,347.3
+     - Compact derivative outline
+   * - regions-2
+     - 42c8eef
+     - cell area by region of compact-3, placed and routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,757.5 placed
+     - Compact derivative outline
+   * - signoff-compact-1
+     - 42c8eef
+     - whole sign-off of the compact derivative, SIGNOFF PASS
+     - +19.9
+     - 0
+     - +6.1
+     - 0
+     - 0 beyond stock classes
+     - 10,347.3
+     - Compact derivative sign-off
