@@ -648,6 +648,78 @@ flat, with ``cso.v`` and ``cso.spef`` read into the block's instance
 arrival through Tcl procedures that the sign-off command installs, so a
 timer that reads them must be able to source it.
 
+Compact derivative
+------------------
+
+The compact derivative ``cso_compact`` is revision A in a die of 216.486
+by 141.480 um (30,628 um2), for a chip floorplan that has no room for
+revision A's 225.396 by 151.2 um. It has revision A's logic, cell name,
+ports, budgets, modes and pin sides, so it takes the same SDCs, and the
+chip uses it in place of revision A, never beside it. It gave SIGNOFF PASS
+in run signoff-compact-1. ``make handoff`` builds its views into
+``build/cso_compact/handoff/`` with the same file names as revision A's, and
+``make handoff-check`` reads them back (largest gap 0.83 ps).
+
+Its pins keep revision A's edges, order and layers, at new places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Span (um)
+     - Edge
+   * - Tx in (682 pins)
+     - x from 1.068 to 71.120
+     - north, western third
+   * - Rx out (560 pins)
+     - x from 73.212 to 143.248
+     - north, middle third
+   * - Tx out (552 pins), under the four pair channels
+     - x from 18.972 to 166.812
+     - south
+   * - Tx out handshake and abort
+     - x from 17.964 to 18.492
+     - south
+   * - Rx in (560 pins)
+     - x from 77.148 to 108.816
+     - south
+   * - Counters (32 pins)
+     - x from 184.620 to 212.112
+     - south
+   * - Clocks, resets and scan (38 pins)
+     - y from 100.476 to 137.872
+     - west
+
+Its clock insertion delays at the register clock pins, from the sign-off
+run's mean arrival, are 253.4, 189.7 and 154.6 ps for ``tx_clk`` and 182.8,
+139.1 and 114.7 ps for ``rx_clk`` at SS, TT and FF. Its functional models
+carry these reset bounds, in ps before the clock edge at the pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pin and edge
+     - SS
+     - TT
+     - FF
+   * - ``tx_rst_n`` rising, falling
+     - 533.1, 530.1
+     - 392.5, 390.2
+     - 314.9, 315.2
+   * - ``rx_rst_n`` rising
+     - 77.3
+     - 58.8
+     - 49.5
+
+Its bumps follow the same lattice rule as revision A's, centred on its own
+die: 15 VDD bumps at x = 8.24 + 50i and y = 8.24 + 50j um, and 12 VSS bumps
+25 um further in both. Its static drop is 1.34% (9.4 mV) on ``VDD`` and
+1.77% (12.4 mV) on ``VSS`` at the south-east register file, and its power on
+the workload at TT 112.5 mW, both estimates (signoff-compact-1). Its DRC deck
+ran on 66 of the die's 330 windows.
+
 Not checked
 -----------
 
