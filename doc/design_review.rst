@@ -278,8 +278,8 @@ Compact derivative
 The plan's part on the compact derivative was reviewed against the
 requirements, the released specification, the floorplan and grid scripts
 and revision A's sign-off record (rows D1 to D5). The specification's
-section "Compact derivative" was then read by a reviewer who had only the
-requirements and the specification (rows D6 to D14). Each row's fix is in
+section "Compact derivative" was then read with only the requirements and
+the specification at hand, each figure worked again (rows D6 to D14). Each row's fix is in
 the specification or the flow.
 
 .. list-table::

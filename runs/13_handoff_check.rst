@@ -1,7 +1,7 @@
 Hand-off read-back as a make target
 ===================================
 
-A release review of the hand-off views found four faults. The functional
+Release 1.0's hand-off views, read again, had four faults. The functional
 timing models asked less of both reset pins than the bound that the block
 was closed to. The read-back of handoff-2 ran on working scripts that were
 not kept. The hand-off folders held no routed database, and no shift-mode
@@ -229,7 +229,7 @@ Bad inputs
 ``make handoff-check-faults`` writes two bad views from revision A's with
 ``tests/cases/handoff_faults.tcl`` and runs the check on them at SS. The
 third bad input is the slow model as the tool wrote it, before the bound,
-which is the fault that the review found. The target fails if the check
+which is the fault described above. The target fails if the check
 passes any of them or misses the faulty pin or arc.
 
 .. code-block:: text
