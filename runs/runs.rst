@@ -374,3 +374,33 @@ budgets, which include the reset paths to the Tx out handshake.
      - 0 beyond stock classes
      - 10,347.3
      - Compact derivative sign-off
+   * - handoff-4
+     - b1794c7
+     - hand-off views of the compact derivative, read back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.1
+   * - release-4, all three levels
+     - b084c12
+     - make signoff in a clean clone beside the locked copies, SIGNOFF PASS at each level
+     - +25.8, +21.3, +19.9
+     - 0
+     - +4.5, +5.0, +6.1
+     - 0
+     - 0 beyond stock classes
+     - 10,388.4, 10,389.3, 10,347.3
+     - Release 1.1
+   * - release-5, release bars
+     - b084c12
+     - make release in a second clean clone: both revisions SIGNOFF PASS, the derivative not finished
+     - as release-4
+     - 0
+     - as release-4
+     - n/a
+     - as release-4
+     - as release-4
+     - Release 1.1
