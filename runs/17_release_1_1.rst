@@ -9,15 +9,12 @@ each with an empty home folder.
 the RTL, the ECO of revision B included, ran the whole sign-off command on
 each with ``--record``, and ran our own checks on each routed netlist. It
 took 188 min 58 s. ``make release THREADS=4`` (release-5) ran the release
-bars in a second clone of the same commit, against the figures of
-``runs/signoff.csv`` as committed there (release-1 for both revisions,
-signoff-compact-1 for the derivative). The two ran side by side to fit the
-time we had, so each ran slower than it would alone. Release-5 passed the
-release bars of both revisions. Its run of the derivative had passed 18
-checks, slack among them, and was still running (rtl, gatesim, ir, drc,
-mutants, clocks, sdc, constrained, exceptions, goals and record were left)
-when this record was written, so the derivative's release bars are not yet
-recorded and release 1.1 is not yet complete.
+bars on all three levels in a second clean clone of the same commit, against
+the figures of ``runs/signoff.csv`` as committed there (release-1 for both
+revisions, signoff-compact-1 for the derivative). It took 258 min 44 s. The two
+ran side by side to fit the time we had, so each ran slower than it would
+alone, and release-5 compared its figures with the committed records rather
+than with release-4's, which were the same byte for byte.
 
 Verdicts
 --------
@@ -34,7 +31,7 @@ Verdicts
    LOCK PASS
    SIGNOFF PASS cso: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cso_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   cso_compact: not finished in this run
+   SIGNOFF PASS cso_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Our own checks
 --------------
@@ -101,8 +98,6 @@ README's table gives the main ones.
 
 Not checked
 -----------
-
-The release bars of the derivative (release-5's third level) did not finish.
 
 The DRC deck ran on 74 of 368 windows in each revision and on 66 of 330 in
 the derivative, as the command draws them. Hand-off views were not built in

@@ -396,7 +396,7 @@ budgets, which include the reset paths to the Tx out handshake.
      - Release 1.1
    * - release-5, release bars
      - b084c12
-     - make release in a second clean clone: both revisions SIGNOFF PASS, the derivative not finished
+     - make release in a second clean clone, SIGNOFF PASS at each level
      - as release-4
      - 0
      - as release-4
