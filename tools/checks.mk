@@ -9,7 +9,12 @@ OWN_DIR := build/own-checks
 # The layout whose netlist the scan shift runs on; make signoff sets the routed one
 CHECK_LAYOUT_DEF ?= $(PLACED_DEF)
 CHECK_NETLIST := $(OWN_DIR)/$(notdir $(basename $(CHECK_LAYOUT_DEF))).v
-SCAN_CHAINS := $(BUILD)/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+
+# Sources of the level: a functional ECO level takes the patched ones
+SYNTH_NETLIST ?= $(BUILD)/1_synth.v
+OWN_RTL ?= $(RTL_FILES)
+OWN_MODEL ?= tb/cso_model_pkg.sv
 
 SLVT_LIMIT_PCT := 25
 
@@ -41,7 +46,7 @@ $(OWN_DIR)/%_cells.v: $(OWN_DIR)/%.v tests/cell_models.py $(BENCH_MODELS)
 	@python3 tests/cell_models.py $(addprefix --liberty ,$(MODEL_LIBS)) --netlist $< \
 	    $(addprefix --models ,$(KIT_CELL_MODELS) $(BENCH_MODELS)) -o $@ > /dev/null
 
-$(OWN_DIR)/1_synth.v: $(BUILD)/1_synth.v
+$(OWN_DIR)/1_synth.v: $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
 	@cp $< $@
 
@@ -102,9 +107,9 @@ scan-shift-faults: $(CHECK_NETLIST) $(basename $(CHECK_NETLIST))_cells.v $(OWN_D
 
 # Four-state runs of the RTL and of netlists
 fourstate_run = $(POPPY_RTL) --top fourstate_tb --cache $(OWN_DIR)/cache/fourstate_$(1) \
-    $(2) $(BENCH_MODELS) tb/cso_model_pkg.sv tests/fourstate_tb.sv > $(3) 2>&1
+    $(2) $(BENCH_MODELS) $(OWN_MODEL) tests/fourstate_tb.sv > $(3) 2>&1
 fourstate_gates_run = $(POPPY_GATES) --top fourstate_tb --cache $(OWN_DIR)/cache/fourstate_$(1) \
-    $(2) $(BENCH_MODELS) $(KIT_CELL_MODELS) tb/cso_model_pkg.sv tests/fourstate_tb.sv > $(3) 2>&1
+    $(2) $(BENCH_MODELS) $(KIT_CELL_MODELS) $(OWN_MODEL) tests/fourstate_tb.sv > $(3) 2>&1
 fourstate_verdict = if [ $$status -eq 0 ] && grep -q '^FOURSTATE PASS' $(1); then \
         unknown=$$(sed -n 's/^FIGURE fourstate_unknown_samples //p' $(1)); \
         cycles=$$(sed -n 's/^FOURSTATE PASS: \([0-9]* Tx and [0-9]* Rx cycles\).*/\1/p' $(1)); \
@@ -115,9 +120,9 @@ fourstate_verdict = if [ $$status -eq 0 ] && grep -q '^FOURSTATE PASS' $(1); the
 
 FOURSTATE_NETLISTS := $(patsubst %,$(OWN_DIR)/%.v,$(FOURSTATE_GATES))
 
-fourstate: $(RTL_FILES) $(FOURSTATE_NETLISTS) $(FOURSTATE_NETLISTS:.v=_cells.v)
+fourstate: $(OWN_RTL) $(FOURSTATE_NETLISTS) $(FOURSTATE_NETLISTS:.v=_cells.v)
 	@started=$$(date +%s); results=""; failed=""; \
-	$(call fourstate_run,rtl,$(RTL_FILES),$(OWN_DIR)/fourstate_rtl.log); status=$$?; \
+	$(call fourstate_run,rtl,$(OWN_RTL),$(OWN_DIR)/fourstate_rtl.log); status=$$?; \
 	$(call fourstate_verdict,$(OWN_DIR)/fourstate_rtl.log,RTL); \
 	for name in $(FOURSTATE_GATES); do \
 	    $(call fourstate_gates_run,$$name,$(OWN_DIR)/$$name.v $(OWN_DIR)/$${name}_cells.v,$(OWN_DIR)/fourstate_$$name.log); \
@@ -152,7 +157,7 @@ fourstate-faults: $(RTL_FILES) tests/cases/fourstate_drop_count_reset.patch
 	    "$$(sed -n 's/^tx_out_drop_count unknown in //p' $$log) unknown ($$seconds s)"
 
 # SLVT share of the synthesized and the layout netlists
-slvt-share: $(BUILD)/1_synth.v $(CHECK_NETLIST)
+slvt-share: $(SYNTH_NETLIST) $(CHECK_NETLIST)
 	@started=$$(date +%s); \
 	python3 tests/slvt_share.py --limit $(SLVT_LIMIT_PCT) $^ > $(OWN_DIR)/slvt_share.log; status=$$?; \
 	seconds=$$(( $$(date +%s) - started )); \
@@ -182,7 +187,7 @@ slvt-share-faults: tests/cases/slvt_heavy.v tests/cases/slvt_garbled.v
 # Every input is made here first, so that the checks' own runs of make find
 # the layout built and can go side by side with the rest of a parallel build.
 OWN_INPUTS = $(CHECK_NETLIST) $(CHECK_NETLIST:.v=_cells.v) $(OWN_DIR)/scan_lengths.txt \
-             $(FOURSTATE_NETLISTS) $(FOURSTATE_NETLISTS:.v=_cells.v) $(BUILD)/1_synth.v $(RTL_FILES)
+             $(FOURSTATE_NETLISTS) $(FOURSTATE_NETLISTS:.v=_cells.v) $(SYNTH_NETLIST) $(OWN_RTL)
 
 # $(1) checks, $(2) summary file
 own_checks_run = failed=0; \

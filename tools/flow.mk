@@ -20,6 +20,10 @@ SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 # The estimate line of the synthesis log
 SYNTH_SUMMARY = grep -h "FLOW-040" $(BUILD)/logs/1_synth.log
 
+# The patched sources of the functional ECO, synthesized once for both ECO levels
+ECO_SYNTH = SIGNOFF_DIR=$(SIGNOFF_DIR) $(GATESYN) tools/synth.tcl out $(ECO_DIR) sum_engines $(SUM_ENGINES) design $(ECO_DESIGN)
+ECO_SYNTH_SUMMARY = grep -h "FLOW-040" $(ECO_DIR)/logs/1_synth.log
+
 # Layout, run by the rules of tools/layout.mk
 PNR = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 
@@ -34,8 +38,8 @@ EQ_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib.gz)) \
            $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 EQ_REFERENCE = $(GATESYN) ref --top $(TOP) -G SUM_ENGINES=$(SUM_ENGINES) --remove-port scan_out --all-boxes \
-               $(addprefix --lib ,$(EQ_LIBS)) --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
-EQ_NETLIST = PLACED_DEF=$(PLACED_DEF) EQ_NETLIST_OUT=$(EQ_DIR)/in/net.v $(PNR) tools/eqcheck/netlist.tcl
+               $(addprefix --lib ,$(EQ_LIBS)) --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(EQ_RTL)
+EQ_NETLIST = PLACED_DEF=$(EQ_DEF) EQ_NETLIST_OUT=$(EQ_DIR)/in/net.v $(PNR) tools/eqcheck/netlist.tcl
 EQ_JOB = sed -e 's|@TOP@|$(TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))|' tools/eqcheck/job.yaml
 EQ_RUN = cd -P $(EQ_DIR) && $(EQCHECK) --config job.yaml
 comma := ,

@@ -67,6 +67,12 @@ $(CTS_DEF): $(call sum,$(PLACED_DEF) $(LAYOUT_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS))
 	    || { tail -20 $(BUILD)/logs/4_cts_clocks.log; exit 1; }
 	@cat $(BUILD)/reports/4_cts.rpt $(BUILD)/reports/4_cts_clocks.rpt
 
+# A functional ECO level: the patch plan from both syntheses, then the ECO
+# stage on the start level's routed database
+ECO_OPTIONS := tools/eco_options.tcl
+ECO_FUNCTION_OPTIONS := tools/eco_function_options.tcl
+
+ifeq ($(ECO_LEVEL),)
 # Global route, repair, detailed route, fill and the final netlist
 route: $(FINAL_DEF)
 
@@ -80,6 +86,42 @@ $(ROUTED_DEF) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_DB) $(FINAL_SPEF) &: $(call 
 	@grep -h "GRT-9011\|^route:" $(BUILD)/logs/5_route.log
 	@cat $(BUILD)/reports/6_final.rpt $(BUILD)/reports/6_final_clocks.rpt
 
+else
+ECO_START := build/$(ECO_START_$(LEVEL))
+ECO_PLAN := $(BUILD)/eco_plan.tcl
+ECO_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+ECO_FUNCTION_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/eco_function.tcl flow/eco_endpoints.tcl \
+                        flow/report.tcl flow/clock_report.tcl $(LAYOUT_OPTIONS) $(ECO_FUNCTION_OPTIONS)
+
+$(ECO_START)/6_final.def $(ECO_START)/6_final.odb $(ECO_START)/6_final.spef build/$(TOP)/1_synth.v:
+	@echo "$@ is missing: the ECO starts from the released level, which make builds first"; exit 1
+
+$(ECO_PLAN): $(call sum,build/$(TOP)/1_synth.v $(ECO_NETLIST) $(ECO_START)/6_final.def flow/eco_patch.py)
+	@mkdir -p $(BUILD)/reports
+	python3 flow/eco_patch.py --released build/$(TOP)/1_synth.v --patched $(ECO_NETLIST) \
+	    --components $(ECO_START)/6_final.def $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(EQ_LIBS)) \
+	    $(foreach seed,$(ECO_SEEDS),--seed '$(seed)') --prefix $(ECO_PREFIX) --plan $@ \
+	    > $(BUILD)/reports/eco_patch.txt || { cat $(BUILD)/reports/eco_patch.txt; exit 1; }
+	@grep -v "^eco_patch: changed" $(BUILD)/reports/eco_patch.txt
+
+route: $(FINAL_DEF)
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_DB) $(FINAL_SPEF) &: \
+        $(call sum,$(ECO_START)/6_final.odb $(ECO_START)/6_final.spef $(ECO_PLAN) $(LAYOUT_SDC) $(SHIFT_SDC) \
+                   $(ECO_FUNCTION_SCRIPTS))
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(LAYOUT_ENV) START_DB=$(ECO_START)/6_final.odb START_SPEF=$(ECO_START)/6_final.spef ECO_PLAN=$(ECO_PLAN) \
+	    SHIFT_SDC=$(SHIFT_SDC) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) ECO_OPTIONS=$(ECO_FUNCTION_OPTIONS) \
+	    $(LATE_PNR) -log $(BUILD)/logs/7_eco.log flow/eco_function.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/logs/7_eco.log; exit 1; }
+	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_REPORT=$(BUILD)/reports/6_final_clocks.rpt \
+	    SDC=$(LAYOUT_SDC) $(PNR) -log $(BUILD)/logs/6_final_clocks.log flow/clock_report.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/logs/6_final_clocks.log; exit 1; }
+	@grep -h "^eco:" $(BUILD)/logs/7_eco.log
+	@cat $(BUILD)/reports/6_final.rpt $(BUILD)/reports/6_final_endpoints.rpt $(BUILD)/reports/6_final_clocks.rpt
+endif
+
 # GDS from the final DEF with the cells' layouts
 gds: $(FINAL_GDS)
 
@@ -91,7 +133,6 @@ $(FINAL_GDS): $(call sum,$(FINAL_DEF) flow/stream_gds.py)
 # Revision B: the ECO script on revision A's routed layout, and its GDS
 REVB_BUILD := build/$(TOP)_revb
 REVB_SDC := constraints/$(TOP)_revb_func.sdc
-ECO_OPTIONS := tools/eco_options.tcl
 ECO_SCRIPTS := flow/config.tcl flow/setup.tcl flow/eco.tcl flow/eco_paths.tcl flow/report.tcl flow/clock_report.tcl \
                $(LAYOUT_OPTIONS) $(ECO_OPTIONS)
 REVB_FINAL_DEF := $(REVB_BUILD)/6_final.def
@@ -102,6 +143,7 @@ REVB_FINAL_NETLIST := $(REVB_BUILD)/6_final.v
 
 eco: $(REVB_FINAL_DEF)
 
+ifeq ($(LEVEL),$(TOP))
 $(REVB_FINAL_DEF) $(REVB_FINAL_NETLIST) $(REVB_FINAL_DB) $(REVB_FINAL_SPEF) &: \
         $(call sum,$(FINAL_DB) $(FINAL_SPEF) $(REVB_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS))
 	@test "$(LEVEL)" = "$(TOP)" || { echo "revision B is an ECO on revision A's layout, not on $(LEVEL)'s"; exit 1; }
@@ -120,6 +162,7 @@ $(REVB_FINAL_GDS): $(call sum,$(REVB_FINAL_DEF) flow/stream_gds.py)
 	$(KLAYOUT_PYTHON) flow/stream_gds.py $(REVB_FINAL_DEF) $@ > $(REVB_BUILD)/logs/6_gds.log 2>&1 \
 	    || { tail -5 $(REVB_BUILD)/logs/6_gds.log; exit 1; }
 	@grep -h "^stream:" $(REVB_BUILD)/logs/6_gds.log
+endif
 
 # Hand-off views for chip integration, of each revision from its routed
 # layout, in its build folder's handoff/
@@ -204,9 +247,17 @@ ifeq ($(LEVEL),$(TOP))
 HANDOFF_VIEWS += $(call handoff_files,$(REVB_BUILD),$(REVB_SDC)) $(REVB_BUILD)/handoff/eco_changes.txt
 endif
 
+ifneq ($(ECO_LEVEL),)
+HANDOFF_VIEWS += $(BUILD)/handoff/eco_changes.txt
+
+$(BUILD)/handoff/eco_changes.txt: $(BUILD)/eco_changes.txt
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
 handoff: $(HANDOFF_VIEWS)
 ifeq ($(LEVEL),$(TOP))
-	@$(MAKE) --no-print-directory LEVEL=$(TOP)_compact handoff
+	@for level in $(TOP)_compact $(ECO_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff || exit 1; done
 endif
 
 $(REVB_BUILD)/handoff/eco_changes.txt: $(REVB_BUILD)/eco_changes.txt
@@ -277,7 +328,9 @@ handoff-check: $(HANDOFF_VIEWS) $(call handoff_check_figures,$(BUILD)) $(call ha
 	@status=0; \
 	$(call handoff_check_run,$(BUILD),Revision A) \
 	$(call handoff_check_run,$(REVB_BUILD),Revision B) \
-	$(MAKE) --no-print-directory LEVEL=$(TOP)_compact handoff-check || status=1; \
+	for level in $(TOP)_compact $(ECO_LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level handoff-check || status=1; \
+	done; \
 	exit $$status
 else
 handoff-check: $(HANDOFF_VIEWS) $(call handoff_check_figures,$(BUILD))
@@ -357,7 +410,7 @@ floorplan-check-revb: $(call sum,$(REVB_FINAL_DEF) tests/check_floorplan.tcl flo
 # The same targets on the level's routed layout
 floorplan-check-routed: $(call sum,$(FINAL_DEF) tests/check_floorplan.tcl flow/config.tcl $(LEVEL_SETTINGS))
 	@mkdir -p $(BUILD)/logs
-	@CHECK_DEF=$(FINAL_DEF) CHECK_ROUTED=1 $(PNR) -log $(BUILD)/logs/check_floorplan_routed.log \
+	@$(FLOORPLAN_CHECK_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_ROUTED=1 $(PNR) -log $(BUILD)/logs/check_floorplan_routed.log \
 	    tests/check_floorplan.tcl > /dev/null; \
 	    status=$$?; grep -h "^PASS\|^FAIL\|^SKIP\|^check_floorplan:" $(BUILD)/logs/check_floorplan_routed.log; exit $$status
 
@@ -417,3 +470,40 @@ regions:
 	@REGIONS_DEF=$(REGIONS_DEF) REGIONS_REPORT=$(BUILD)/reports/regions.rpt $(PNR) -log $(BUILD)/logs/regions.log \
 	    flow/region_area.tcl > /dev/null || { tail -20 $(BUILD)/logs/regions.log; exit 1; }
 	@cat $(BUILD)/reports/regions.rpt
+
+# Clock port transitions and worst slacks that a level was closed with, for
+# the integration notes
+.PHONY: closing-report
+
+# $(1) build folder, $(2) functional SDC
+define closing_report
+$(1)/reports/closing.rpt: $$(call sum,$(1)/6_final.odb $(1)/6_final.spef $(2) flow/closing_report.tcl)
+	@mkdir -p $$(@D) $(1)/logs
+	@CHECK_DB=$(1)/6_final.odb CHECK_SPEF=$(1)/6_final.spef SDC=$(2) SHIFT_SDC=$(SHIFT_SDC) CLOSING_REPORT=$$@ \
+	    $$(PNR) -log $(1)/logs/closing_report.log flow/closing_report.tcl > /dev/null \
+	    || { tail -20 $(1)/logs/closing_report.log; exit 1; }
+endef
+
+$(eval $(call closing_report,$(BUILD),$(LAYOUT_SDC)))
+CLOSING_REPORTS := $(BUILD)/reports/closing.rpt
+ifeq ($(LEVEL),$(TOP))
+$(eval $(call closing_report,$(REVB_BUILD),$(REVB_SDC)))
+CLOSING_REPORTS += $(REVB_BUILD)/reports/closing.rpt
+endif
+
+closing-report: $(CLOSING_REPORTS)
+	@for report in $^; do echo "$$report"; cat $$report; done
+
+# The functional ECO's new cells on the routed layout, highlighted
+.PHONY: eco-picture
+
+ECO_PICTURE := $(BUILD)/$(LEVEL)_eco_cells.png
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(call sum,$(FINAL_DEF) flow/eco_picture.tcl)
+	@mkdir -p $(BUILD)/logs
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_CELLS='$(ECO_PREFIX)*' QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash -threads $(THREADS) -exit flow/eco_picture.tcl > $(BUILD)/logs/eco_picture.log 2>&1 \
+	    || { tail -5 $(BUILD)/logs/eco_picture.log; exit 1; }
+	@grep -h "^picture:" $(BUILD)/logs/eco_picture.log

@@ -11,7 +11,7 @@ ifndef SIM_RTL
 SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 SIM_MODELS := $(wildcard tb/models/*.v)
-SIM_BENCH  := tb/cso_model_pkg.sv tb/cso_tb.sv tb/cso_rtl_checks.sv
+SIM_BENCH  ?= tb/cso_model_pkg.sv tb/cso_tb.sv tb/cso_rtl_checks.sv
 
 POPPY_FLAGS := --timescale 1ns/1ps --build-threads $(SIM_THREADS) --threads 1 --top cso_tb
 
