@@ -4,8 +4,31 @@ TOP := cso
 # The level that the layout targets build: cso (revision A) or cso_compact
 LEVEL ?= $(TOP)
 LEVELS := $(TOP) $(TOP)_compact
+# Levels of the functional ECO, each on a released routed database
+ECO_LEVELS := $(TOP)_reva1 $(TOP)_revb1
 BUILD := build/$(LEVEL)
 export LEVEL
+ECO_LEVEL := $(filter $(LEVEL),$(ECO_LEVELS))
+
+# Each ECO level's start level and constraints. The patch's plan looks for
+# the change's edge in the fan-out of the segment count, whose values near
+# the limit the random vectors favour.
+ECO_START_$(TOP)_reva1 := $(TOP)
+ECO_START_$(TOP)_revb1 := $(TOP)_revb
+ECO_SDC_$(TOP)_reva1 := constraints/$(TOP)_func.sdc
+ECO_SDC_$(TOP)_revb1 := constraints/$(TOP)_revb_func.sdc
+ECO_SEEDS := u_ingress.open_segments[:1100:1250
+ECO_PREFIX := eco_9216_
+ifneq ($(ECO_LEVEL),)
+LAYOUT_SDC := $(ECO_SDC_$(LEVEL))
+SCAN_CHAINS := build/$(ECO_START_$(LEVEL))/scan_chains.txt
+SYNTH_NETLIST := build/eco/1_synth.v
+OWN_RTL = $(ECO_RTL_FILES)
+OWN_MODEL := build/eco/src/tb/cso_model_pkg.sv
+OWN_DIR := build/own-checks-$(LEVEL)
+endif
+# Revision B1 keeps revision B's exits on the eastern third
+FLOORPLAN_CHECK_ENV := $(if $(filter $(TOP)_revb1,$(LEVEL)),RX_OUT_THIRD=east)
 # The RTL's default, so that netlist, bench and equivalence agree unless make says otherwise
 SUM_ENGINES ?= $(shell sed -n 's/.*parameter int SUM_ENGINES = \([0-9]\).*/\1/p' rtl/cso.sv)
 
@@ -16,7 +39,7 @@ PLACED_DEF := $(BUILD)/3_place.def
 FINAL_DEF := $(BUILD)/6_final.def
 FINAL_GDS := $(BUILD)/6_final.gds
 
-.PHONY: synth floorplan place ci-flow equivalence early early-revb signoff own-checks-revb eco-changes eco-changes-faults \
+.PHONY: synth floorplan place ci-flow equivalence early early-revb early-eco eco-check signoff own-checks-revb eco-changes eco-changes-faults \
         rtl-checks-faults release check-compact signoff-level release-level \
         check design-check tools-present FORCE
 .DELETE_ON_ERROR:
@@ -33,8 +56,15 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
 
+# The patched sources' stamps serve every level
+eco_sum = $(patsubst %,build/eco/sums/%.sha256,$(1))
+
+build/eco/sums/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
+
 # Settings that are not files get a stamp of their own
-$(BUILD)/synth.settings: FORCE
+$(sort $(BUILD)/synth.settings build/eco/synth.settings): FORCE
 	@mkdir -p $(@D)
 	@echo "SUM_ENGINES=$(SUM_ENGINES) $(SYNTH_VERSION)" | cmp -s - $@ 2>/dev/null || \
 	    echo "SUM_ENGINES=$(SUM_ENGINES) $(SYNTH_VERSION)" > $@
@@ -47,6 +77,65 @@ $(BUILD)/1_synth.v: $(call sum,design.json $(RTL_FILES) tools/synth.tcl constrai
 	$(SYNTH) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
 	cp constraints/$(TOP)_func.sdc $(BUILD)/1_synth.sdc
 	@$(SYNTH_SUMMARY)
+
+# Functional ECO sources: one patch applied to copies of rtl/ and tb/, and
+# their one synthesis, which both ECO levels take
+ECO_DIR := build/eco
+ECO_PATCH := eco/max_packet_9216.patch
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_NETLIST := $(ECO_DIR)/1_synth.v
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
+TB_FILES := $(sort $(wildcard tb/*.sv tb/models/*.v))
+ECO_TB_FILES := $(addprefix $(ECO_SOURCES)/,$(TB_FILES))
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(call eco_sum,$(ECO_PATCH) eco/design.py design.json $(RTL_FILES) $(TB_FILES))
+	@rm -rf $(ECO_SOURCES)
+	@mkdir -p $(ECO_SOURCES)
+	@cp -r rtl tb $(ECO_SOURCES)/
+	cd $(ECO_SOURCES) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
+	python3 eco/design.py design.json $(ECO_SOURCES) $@
+
+$(ECO_RTL_FILES) $(ECO_TB_FILES): $(ECO_DESIGN) ;
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(call eco_sum,$(ECO_DESIGN) $(ECO_RTL_FILES) tools/synth.tcl constraints/$(TOP)_func.sdc) \
+                $(ECO_DIR)/synth.settings
+	@mkdir -p $(ECO_DIR)/logs
+	$(ECO_SYNTH) > $(ECO_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/1_synth.log; exit 1; }
+	cp constraints/$(TOP)_func.sdc $(ECO_DIR)/1_synth.sdc
+	@$(ECO_SYNTH_SUMMARY)
+
+# The patched bench on the patched RTL, every test and the new one, and on
+# the released RTL, where its first packet of 9,217 bytes must come out
+# instead of being dropped
+ECO_BENCH := $(addprefix $(ECO_SOURCES)/,tb/cso_model_pkg.sv tb/cso_tb.sv tb/cso_rtl_checks.sv)
+ECO_TESTS := $(SIM_TESTS) largest_packet
+
+.PHONY: eco-bench eco-bench-released
+
+eco-bench: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(ECO_DIR)/bench SIM_RTL="$(ECO_RTL_FILES)" \
+	    SIM_BENCH="$(ECO_BENCH)" SIM_TESTS="$(ECO_TESTS)"
+
+eco-bench-released: $(ECO_DESIGN)
+	@mkdir -p $(ECO_DIR)/bench-released
+	@if $(MAKE) --no-print-directory sim-verilator SIM_DIR=$(ECO_DIR)/bench-released SIM_BENCH="$(ECO_BENCH)" \
+	        SIM_TESTS=largest_packet > $(ECO_DIR)/bench-released/summary.txt 2>&1; then \
+	    cat $(ECO_DIR)/bench-released/summary.txt; echo "eco_bench_released: FAIL the patched bench passed the released RTL"; exit 1; \
+	fi
+	@log=$(ECO_DIR)/bench-released/verilator/largest_packet.log; \
+	first=$$(grep -m1 "BENCH FAIL" $$log); \
+	echo "$$first"; \
+	echo "$$first" | grep -q "packet [0-9]* of 9217 bytes came out" \
+	    || { echo "eco_bench_released: FAIL the run did not fail at a packet of 9,217 bytes"; exit 1; }; \
+	grep -B1 -m1 "of 9217 bytes" $$log | head -2; \
+	echo "eco_bench_released: PASS the released RTL fails at its first 9,217-byte packet"
 
 # Layout, from tools/layout.mk
 floorplan: $(FLOORPLAN_DEF)
@@ -64,17 +153,28 @@ $(BUILD)/ci-flow.pass: $(call sum,$(PLACED_DEF) tests/check_placed.tcl constrain
 	@grep -h "^placed layout:" $(BUILD)/logs/check_placed.log
 	@touch $@
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist with the RTL, and of a functional ECO
+# level's routed netlist with the patched RTL
+ifeq ($(ECO_LEVEL),)
+EQ_DEF = $(PLACED_DEF)
+EQ_SYNTH := $(BUILD)
+EQ_RTL = $(RTL_FILES)
+else
+EQ_DEF = $(FINAL_DEF)
+EQ_SYNTH := $(ECO_DIR)
+EQ_RTL = $(ECO_RTL_FILES)
+endif
+
 equivalence: $(EQ_DIR)/pass
 
-$(EQ_DIR)/pass: $(call sum,$(PLACED_DEF) $(BUILD)/1_synth.v $(RTL_FILES) $(EQ_INPUTS)) \
-                $(BUILD)/synth.settings
+$(EQ_DIR)/pass: $(call sum,$(EQ_DEF) $(EQ_SYNTH)/1_synth.v $(EQ_RTL) $(EQ_INPUTS)) \
+                $(EQ_SYNTH)/synth.settings
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
 	@echo "equivalence: reference, placed netlist and job in $(EQ_DIR)"
 	@$(EQ_REFERENCE) > $(EQ_DIR)/reference.log 2>&1 || { tail -5 $(EQ_DIR)/reference.log; exit 1; }
 	@$(EQ_NETLIST) > $(EQ_DIR)/netlist.log 2>&1 || { tail -5 $(EQ_DIR)/netlist.log; exit 1; }
-	@cp -r $(BUILD)/synth_stages $(EQ_DIR)/in/synth_stages
+	@cp -r $(EQ_SYNTH)/synth_stages $(EQ_DIR)/in/synth_stages
 	@$(EQ_JOB) > $(EQ_DIR)/job.yaml
 	@($(EQ_RUN) > run.log 2>&1) || { tail -5 $(EQ_DIR)/run.log; exit 1; }
 	@tail -1 $(EQ_DIR)/run.log
@@ -96,13 +196,31 @@ $(BUILD)/signoff-early-revb/pass: $(call sum,$(PLACED_DEF) $(REVB_SDC) constrain
 	$(SIGNOFF_RUN_REVB) --early $(PLACED_DEF) --out $(@D)
 	touch $@
 
+# Each ECO level's constraints on revision A's placed layout, with the
+# patched sources and their synthesis
+define early_eco
+$(BUILD)/signoff-early-$(1)/pass: $$(call sum,$$(PLACED_DEF) $$(ECO_SDC_$(1)) constraints/$$(TOP)_shift.sdc \
+                                    signoff/$(1).toml signoff/$(1).limits.toml signoff/$(1).frozen.toml signoff/pending) \
+                                  $$(ECO_NETLIST)
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(THREADS) --early $$(PLACED_DEF) --out $$(@D)
+	touch $$@
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call early_eco,$(level))))
+
+early-eco: $(foreach level,$(ECO_LEVELS),$(BUILD)/signoff-early-$(level)/pass)
+
+# The patched sources in CI: the patch applies, the patched bench passes on
+# the patched RTL, the patched RTL synthesizes, and each ECO level's
+# constraints pass the early sign-off
+eco-check: eco-bench early-eco
+
 # Sources, bench, coverage and mutants
 design-check:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-design
 
 # What CI runs on every landing
 check: tools-present design-check ci-flow equivalence early early-revb floorplan-check floorplan-check-faults \
-       own-checks own-checks-faults eco-changes-faults check-compact
+       own-checks own-checks-faults eco-changes-faults check-compact eco-check
 
 # The compact derivative through placement: its placed checks, equivalence,
 # early sign-off and floorplan check, and each level's floorplan check on
@@ -119,40 +237,74 @@ check-compact: $(PLACED_DEF)
 rtl-checks-faults:
 	@sh tests/cases/rtl_check_faults.sh
 
-# Full sign-off of both revisions, from their routed layouts, with their
-# figures added to runs/signoff.csv. Our own checks run even when the command
-# fails, so that every run records their figures.
+# Full sign-off of every level, from its routed layout, with its figures
+# added to runs/signoff.csv. Both revisions are built first, since the ECO
+# levels start from them, and then the levels' sign-off runs go side by side,
+# SIGNOFF_JOBS at a time, which is what the machine's memory allows. Our own
+# checks run even when the command fails, so that every run records them.
 REVB_OWN = OWN_DIR=build/own-checks-revb CHECK_DEF_DIR=$(REVB_BUILD) CHECK_LAYOUT_DEF=$(REVB_FINAL_DEF) \
            FOURSTATE_GATES=6_final
+SIGNOFF_JOBS ?= 2
+SIGNOFF_LEVELS := $(TOP) $(TOP)_revb $(TOP)_compact $(ECO_LEVELS)
+
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix release-run-,$(SIGNOFF_LEVELS)) signoff-eco
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+
+# The two ECO levels alone, once both revisions are built
+signoff-eco: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(ECO_LEVELS))
+
+signoff-run-$(TOP):
 	status=0; \
 	$(SIGNOFF_RUN) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory own-checks-faults CHECK_LAYOUT_DEF=$(FINAL_DEF) || status=1; \
-	$(SIGNOFF_RUN_REVB) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks-revb || status=1; \
-	$(COMPACT_MAKE) signoff-level || status=1; \
 	exit $$status
 
+signoff-run-$(TOP)_revb:
+	status=0; \
+	$(SIGNOFF_RUN_REVB) --record || status=1; \
+	$(MAKE) --no-print-directory own-checks-revb || status=1; \
+	exit $$status
+
+signoff-run-$(TOP)_compact:
+	$(COMPACT_MAKE) signoff-level
+
+$(addprefix signoff-run-,$(ECO_LEVELS)): signoff-run-%:
+	$(MAKE) --no-print-directory LEVEL=$* signoff-level
+
 # One level alone: the whole sign-off with its record, and our own checks on
-# its routed netlist, with utilization and aspect judged on its placed layout
+# its routed netlist, with utilization and aspect judged on its placed layout.
+# An ECO level has no placed layout of its own, and adds its change list and
+# the check of its [frozen] table.
+ifeq ($(ECO_LEVEL),)
+LEVEL_CHECKS := floorplan-check floorplan-check-routed
+else
+LEVEL_CHECKS := floorplan-check-routed eco-changes frozen-except
+endif
+
 signoff-level: $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF_RUN) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT_DEF=$(FINAL_DEF) FOURSTATE_GATES="1_synth 6_final" || status=1; \
-	$(MAKE) --no-print-directory floorplan-check || status=1; \
-	$(MAKE) --no-print-directory floorplan-check-routed || status=1; \
+	for check in $(LEVEL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# The release bars on both levels, once make signoff has recorded their
+# The release bars on every level, once make signoff has recorded their
 # figures in runs/signoff.csv
 release: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
-	status=0; \
-	$(SIGNOFF_RUN) --release --out build/signoff-release/$(TOP) || status=1; \
-	$(SIGNOFF_RUN_REVB) --release --out build/signoff-release/$(TOP)_revb || status=1; \
-	$(COMPACT_MAKE) release-level || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix release-run-,$(SIGNOFF_LEVELS))
+
+release-run-$(TOP):
+	$(SIGNOFF_RUN) --release --out build/signoff-release/$(TOP)
+
+release-run-$(TOP)_revb:
+	$(SIGNOFF_RUN_REVB) --release --out build/signoff-release/$(TOP)_revb
+
+$(addprefix release-run-,$(TOP)_compact $(ECO_LEVELS)): release-run-%:
+	$(MAKE) --no-print-directory LEVEL=$* release-level
 
 release-level: $(FINAL_DEF) $(FINAL_GDS)
 	$(SIGNOFF_RUN) --release --out build/signoff-release/$(LEVEL)
@@ -166,15 +318,39 @@ own-checks-revb: $(REVB_FINAL_DEF)
 	$(MAKE) --no-print-directory eco-changes || status=1; \
 	exit $$status
 
-# Instances that the ECO added, removed, resized or moved, against revision
-# A's total; the count goes with revision B's hand-off views
+# Instances that an ECO added, removed, resized or moved, against its start
+# layout's total: revision B's timing ECO from revision A's make, and a
+# functional ECO level's, with every instance named, from its own. The count
+# goes with the level's hand-off views.
 ECO_LIMIT_PCT := 3
+ifeq ($(ECO_LEVEL),)
 ECO_CHANGES := $(REVB_BUILD)/eco_changes.txt
+ECO_BEFORE := $(FINAL_DEF)
+ECO_AFTER := $(REVB_FINAL_DEF)
+ECO_LIST :=
+else
+ECO_CHANGES := $(BUILD)/eco_changes.txt
+ECO_BEFORE := build/$(ECO_START_$(LEVEL))/6_final.def
+ECO_AFTER := $(FINAL_DEF)
+ECO_LIST := --list
+endif
+
+.PHONY: frozen-except
 
 eco-changes: $(ECO_CHANGES)
 
-$(ECO_CHANGES): tests/eco_changes.py $(FINAL_DEF) $(REVB_FINAL_DEF)
-	@python3 tests/eco_changes.py --before $(FINAL_DEF) --after $(REVB_FINAL_DEF) --limit-pct $(ECO_LIMIT_PCT) --out $@
+$(ECO_CHANGES): tests/eco_changes.py $(ECO_BEFORE) $(ECO_AFTER)
+	@python3 tests/eco_changes.py --before $(ECO_BEFORE) --after $(ECO_AFTER) --limit-pct $(ECO_LIMIT_PCT) $(ECO_LIST) \
+	    --out $@ | head -2
+
+# The ECO level's [frozen] table as the change list gives it, against the
+# committed one
+frozen-except: $(ECO_CHANGES) signoff/frozen_except.py
+	@python3 signoff/frozen_except.py --changes $(ECO_CHANGES) --start $(ECO_BEFORE) --level $(LEVEL) \
+	    --out $(BUILD)/frozen.toml
+	@cmp -s $(BUILD)/frozen.toml signoff/$(LEVEL).frozen.toml || { diff signoff/$(LEVEL).frozen.toml $(BUILD)/frozen.toml \
+	    | head -20; echo "frozen_except: FAIL signoff/$(LEVEL).frozen.toml is not the change list's table"; exit 1; }
+	@echo "frozen_except: PASS signoff/$(LEVEL).frozen.toml names $$(grep -c '^  \"' $(BUILD)/frozen.toml) start cells"
 
 # The count on hand-made layouts: the good pairs must pass, and every bad
 # input must fail, a change of exactly the limit and a moved tap among them

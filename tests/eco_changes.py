@@ -174,7 +174,7 @@ def is_frozen(master):
     return master.startswith("TAPCELL") or not STANDARD_CELL.search(master)
 
 
-def compare(before, after, limit):
+def compare(before, after, limit, listing=False):
     fill_before = sum(1 for master, _ in before.values() if is_fill(master))
     fill_after = sum(1 for master, _ in after.values() if is_fill(master))
     cells_before = {name: value for name, value in before.items() if not is_fill(value[0])}
@@ -205,6 +205,10 @@ def compare(before, after, limit):
         "and the percentage, because the ECO removes and places them again.",
     ]
 
+    # Fill that left its place, listed with the rest for the frozen check
+    fill_after_places = {name: value for name, value in after.items() if is_fill(value[0])}
+    fill_gone = sorted(name for name, value in before.items() if is_fill(value[0]) and fill_after_places.get(name) != value)
+
     # Taps and macros count as instances, and a change to any of them fails
     for kind, names in changes.items():
         for name in sorted(names):
@@ -212,6 +216,17 @@ def compare(before, after, limit):
             if any(is_frozen(master) for master in masters):
                 lines.append(f"tap or macro {kind}: {name} {' '.join(sorted(masters))}")
                 lines[1] = "FAIL"
+
+    # A resized cell that the legalizer also shifted is named as moved too
+    if listing:
+        for kind, names in changes.items():
+            for name in sorted(names):
+                masters = " ".join(table[name][0] for table in (cells_before, cells_after) if name in table)
+                lines.append(f"{kind} {name} {masters}")
+                if kind == "resized" and cells_after[name][1] != cells_before[name][1]:
+                    lines.append(f"moved {name} {masters}")
+        for name in fill_gone:
+            lines.append(f"fill_removed {name} {before[name][0]}")
     return lines
 
 
@@ -221,6 +236,7 @@ def main():
     parser.add_argument("--after", required=True, help="revision B's final DEF")
     parser.add_argument("--limit-pct", default="3", help="changed share that fails, in percent")
     parser.add_argument("--out", help="file for the same text")
+    parser.add_argument("--list", action="store_true", help="name every changed instance, and fill that left its place")
     arguments = parser.parse_args()
 
     # The tables hold no reference cycles, and the collector would only slow the reading
@@ -235,7 +251,7 @@ def main():
             raise DefError(f"cannot read the limit '{arguments.limit_pct}'")
         before = read_components(arguments.before)
         after = read_components(arguments.after)
-        lines = compare(before, after, limit)
+        lines = compare(before, after, limit, arguments.list)
     except DefError as error:
         lines = [f"eco_changes: {error}", "FAIL"]
 

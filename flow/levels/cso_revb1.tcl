@@ -1,0 +1,3 @@
+# Revision B1: the functional ECO on revision B's routed database, with its settings
+
+source [file join [file dirname [info script]] cso.tcl]

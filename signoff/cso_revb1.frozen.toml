@@ -1,0 +1,11 @@
+# Written by signoff/frozen_except.py from the change list of cso_revb1
+[frozen]
+start = "build/cso_revb/6_final.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = [
+  # removed: drove only the released limit's comparators and was left with no load
+  "_062969_",
+  "_065644_",
+  "_080134_",
+]
+reason = "the functional ECO takes out the released comparator gates that drive nothing once their loads move to the new ones, and the legalizer shifts cells beside new and resized ones (3 removed, 0 moved); fill that left its place is in the change list, since the check leaves fill out"
