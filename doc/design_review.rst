@@ -399,3 +399,108 @@ the specification or the flow.
        counts, two bump distances of a 214.6 um die.
      - Corrected.
      - Specification text
+
+Functional ECO of both revisions
+--------------------------------
+
+The plan's section on the functional ECO was read against the requirements,
+the rest of the plan and the sign-off command's documentation of its frozen,
+equiv and rtl checks. The boundary itself held: with c the open packet's
+segment count before a beat, a 9,216-byte packet gives c = 1,151 - s and
+passes at every end position, while 9,217, 9,223 and 9,224 bytes all take
+1,153 segments and drop at each comparator's threshold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - A 9,217-byte packet from segment 0 reaches c = 1,152 after 144 full
+       beats and ends at segment 0. The start netlist compares with 1,200
+       and keeps it, the ECO netlist compares with 1,152 and drops it, so
+       the drop register, the drop counter and the pointers get a new next
+       state. A frozen table that keeps logic pairs registers by name and
+       fails on both levels, and listing those registers as exceptions
+       would hide a wrong ECO exactly there.
+     - The frozen table keeps placement, clock trees, pins, pin order and
+       outline, not logic. Its exceptions name only the start cells that
+       the ECO removes or moves, with their reasons. The function is proved
+       by equiv against the patched synthesis and by rtl against the
+       patched RTL.
+     - Whole sign-off of ``cso_reva1`` and ``cso_revb1`` in release-6:
+       frozen, equiv and rtl
+   * - E2
+     - minor
+     - The released bench was to fail on exactly the packets of 9,217 to
+       9,600 bytes, but a dropped packet shifts every later one against an
+       in-order checker, and an isolated 9,217-byte packet never leaves, so
+       the run would end on its watchdog.
+     - The patched bench runs once on the released RTL and must fail at its
+       first 9,217-byte packet, which comes out instead of being dropped.
+     - ``make eco-bench-released``, run eco-bench-1 (runs record
+       "Functional ECO")
+   * - E3
+     - minor
+     - The cone was called a register-to-macro path in the north region,
+       where no macro sits. The comparators sit beside the input register
+       in the north-west and the drop decision runs about 150 um south and
+       up to 190 um across.
+     - The plan names the endpoints compared before and after: the drop
+       flag, the drop counter, the write pointer, the segment count and
+       store valid, and the write-enable staging.
+     - Endpoint reports of eco-1, table in the plan's section "Functional
+       ECO: largest packet 9,216 bytes"
+   * - E4
+     - minor
+     - An equivalence run against the released RTL was to fail on the
+       comparators' cone only, but registers are the points compared, and
+       a failing proof of this size can take an hour.
+     - Dropped. E2's run shows that the change is seen.
+     - None
+   * - E5
+     - minor
+     - A copy and a synthesis for each level would add two syntheses to
+       CI, and the patched sources' bench, coverage and mutants would run
+       twice.
+     - One patch, applied once and synthesized once for both levels. CI
+       runs the patched sources' bench once.
+     - CI run ci-7, alone on the machine
+
+Findings of the release 1.1 review
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 33 22
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - a
+     - The README's run column named release-1 at e8a01de for the
+       derivative's figures, though release-1 never built it.
+     - Each row names each level's run.
+     - README "Results"
+   * - b
+     - CI's time of 17 min 44 s was measured with a sign-off run beside it.
+     - CI measured again with nothing else running.
+     - ci-7
+   * - c
+     - The derivative's hand-off views were built in a work tree.
+     - ``make handoff`` and ``make handoff-check`` of every level in the
+       release clone.
+     - handoff-5
+   * - d
+     - The integration notes gave port timing but not the block's own hold
+       margin at FF, nor the clock pins' transition and source latency it
+       was closed with. Flat timing of a chip has read a block's internal
+       hold a few picoseconds worse than the block alone.
+     - The integration notes give both for every level.
+     - Integration notes, "Closing conditions"

@@ -89,8 +89,9 @@ low.
    * - ``tx_out_drop_count[15:0]``
      - out
      - tx
-     - Packets dropped because they were longer than 9,600 bytes, modulo
-       65,536
+     - Packets dropped because they were longer than the largest packet
+       (9,600 bytes in revisions A and B, 9,216 bytes in A1 and B1),
+       modulo 65,536
    * - ``rx_clk``
      - in
      -
@@ -403,9 +404,27 @@ fields that its profile selects.
 Oversize packets
 ~~~~~~~~~~~~~~~~
 
-The largest packet is 9,600 bytes. A longer packet is dropped whole and
-counted once in ``tx_out_drop_count``. Its beats are taken from Tx in at the
-full rate, so the DMA engine is never stalled by it.
+The largest packet depends on the revision. A longer packet is dropped whole
+and counted once in ``tx_out_drop_count``. Its beats are taken from Tx in at
+the full rate, so the DMA engine is never stalled by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Revision
+     - Largest packet
+     - Segments
+   * - A and B, and the compact derivative
+     - 9,600 bytes
+     - 1,200
+   * - A1 and B1 (functional ECO)
+     - 9,216 bytes
+     - 1,152
+
+A packet of 9,217 bytes already takes 1,153 segments, so 9,217, 9,223 and
+9,224 bytes are dropped alike in A1 and B1, and a packet of 9,216 bytes
+passes whatever segment of its last beat it ends in.
 
 Tx out
 ------

@@ -1127,3 +1127,171 @@ and each level's check must be seen to fail on the other level's layout.
 
 Every other item of the check (pin sides and spans, macro orientation, taps,
 scan chains, passthrough stages and layers) is the same rule at both levels.
+
+Functional ECO: largest packet 9,216 bytes
+------------------------------------------
+
+The chip's largest frame becomes 9,216 bytes, so both top-level revisions
+take a functional ECO on their routed databases. A packet longer than 9,216
+bytes (1,152 segments) is dropped whole and counted once in
+``tx_out_drop_count``, where the limit was 9,600 bytes. Nothing else at the
+ports changes. Level ``cso_reva1`` is the ECO on revision A's routed layout
+and ``cso_revb1`` the same ECO on revision B's. Each keeps its revision's
+limits, outline, pins and port budgets, with its configuration in
+``signoff/NAME.toml`` and its build in ``build/NAME``. The compact
+derivative keeps release 1.1's function. It can take the same stage on its
+own database if the chip adopts it.
+
+Patched sources
+~~~~~~~~~~~~~~~
+
+The change is one patch, ``eco/max_packet_9216.patch``, which make applies
+once to copies of ``rtl/`` and ``tb/`` in ``build/eco/src``. Both ECO levels
+take that copy and its one synthesis (``build/eco/1_synth.v``), which is
+also the netlist that sign-off's equivalence check compares with. ``rtl/``
+and ``tb/`` stay as released, so ``cso``, ``cso_revb`` and ``cso_compact``
+rebuild byte for byte.
+
+In the RTL the patch changes ``MAX_PACKET_BYTES`` in ``cso_pkg``, which only
+the ingress reads. Its eight comparators (one for each segment position of
+an ending beat) then compare the open packet's segment count with
+1,152 - s instead of 1,200 - s. No width changes, since 11 bits of segments
+still cover 9,216 bytes. With c the count before a beat, a 9,216-byte
+packet reaches c = 1,151 - s and passes at every end position, while 9,217,
+9,223 and 9,224 bytes all take 1,153 segments and drop at each comparator's
+threshold.
+
+The model and the bench take the new limit. The sustained run's largest
+packet becomes 9,216 bytes, so that it still drops nothing, and every test
+that used a 9,600-byte packet as a passing one uses 9,216 bytes. The new
+test ``largest_packet`` sends 9,216-byte packets (which pass) and 9,217,
+9,223, 9,224 and 9,600-byte packets (each dropped and counted once), every
+size from start segments 0 to 7 so that its last beat ends at every segment
+position, once sharing a beat with a short packet in slice 1 and once
+starting in slice 1 behind one. It then resets ``tx_clk``'s domain in the
+middle of a 9,600-byte packet, once at 1,120 segments and once at 1,168,
+on either side of the limit. The patched bench run on the released RTL must
+fail at its first 9,217-byte packet, which comes out instead of being
+dropped (``make eco-bench-released``).
+
+Finding the change in the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, and the patched synthesis differs from
+the released one well beyond the comparators (59,109 cells against 59,167),
+since its optimizer restructures the whole netlist. Copying the changed
+registers' cones from the patched netlist took 178 new cells in a first
+try (run eco-trial-1), and setup then missed by 113 ps after repair. A
+substitution chosen by the endpoints it mends alone took 23 cells
+(eco-trial-2), but added five gates to the path from ``open_valid`` to the
+write pointer, which then missed setup by 31 ps.
+
+``flow/eco_patch.py`` finds a smaller change. It simulates both netlists on
+8,192 random vectors, with the same values on registers, ports and macro
+outputs of the same name. Half of the vectors put the segment count between
+1,100 and 1,250, so that the rare values at the limit are seen often.
+Registers whose next state then differs are the change's endpoints. The
+script looks at the edge of the change, the released nets whose values the
+patched netlist lacks and the patched nets whose values are new, and tries
+each released net replaced by each patched net or its complement. The
+substitution that mends the most endpoints is kept, with the fewest and
+shallowest new gates breaking ties, until every endpoint agrees. A new
+net's gates come from the patched netlist, and every input whose values a
+released net already has is taken from that net.
+
+Simulation only proposes the patch. The routed netlist is proved equal to
+the patched synthesis by sign-off's equivalence check, and to the patched
+RTL by its rtl check.
+
+ECO stage
+~~~~~~~~~
+
+``flow/eco_function.tcl`` runs the plan on the level's start database,
+revision A's routed layout for A1 and revision B's ECO result for B1. The
+level's settings give the start level and its constraints, so both levels
+run the same script. It saves a database after each step
+(``7_1_patch`` to ``7_4_repair``):
+
+#. Time the start layout under the level's constraints.
+#. Take out the fill, recording each filler's name, cell and place.
+#. Add the new cells and nets, and hand every load of each replaced net to
+   its new net. Remove the cells that then drive nothing, round by round.
+#. Place each new cell at the mean of the placed cells it joins, then move
+   every new cell twenty times to the mean of its nets' centres, so that
+   short chains lie straight between their fixed ends. Legalize with every
+   other cell locked.
+#. Strip the touched nets' wires and route them again, incrementally.
+#. Repair setup, hold, slew and capacitance on extracted wires with revision
+   B's margins (20 ps of setup, 5 ps of hold), round by round.
+#. Put back every start filler whose sites are still free, under its own
+   name, and fill what is left with new fillers.
+
+Timing at the changed registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparators sit in the ingress beside the input register in the
+north-west, and the drop decision runs about 150 um south and up to 190 um
+across. Setup at SS and hold at FF at those endpoints, before and after the
+ECO, are in ``reports/7_eco_start_endpoints.rpt`` and
+``reports/6_final_endpoints.rpt`` of each level's build. Run eco-1 gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Registers
+     - Count
+     - A1 setup before
+     - A1 setup after
+     - B1 setup before
+     - B1 setup after
+   * - Drop flag and slice drop
+     - 2
+     - +211.3 ps
+     - +211.1 ps
+     - +194.6 ps
+     - +196.5 ps
+   * - Drop counter
+     - 17
+     - +136.5 ps
+     - +136.5 ps
+     - +136.5 ps
+     - +136.5 ps
+   * - Write pointer
+     - 9
+     - +74.6 ps
+     - +74.6 ps
+     - +74.7 ps
+     - +74.7 ps
+   * - Segment count and store valid
+     - 12
+     - +219.5 ps
+     - +219.5 ps
+     - +202.2 ps
+     - +204.4 ps
+   * - Write-enable staging
+     - 32
+     - +160.3 ps
+     - +160.3 ps
+     - +160.3 ps
+     - +160.3 ps
+
+Hold at FF at the same registers is unchanged on both levels (+11.3 to
++21.6 ps).
+
+Frozen and counted
+~~~~~~~~~~~~~~~~~~
+
+A functional change gives some registers a new next state, so the sign-off
+configuration's ``[frozen]`` table can't keep logic. It keeps placement,
+clock trees, pins, pin order and outline. Its ``except`` list names only
+the start cells that the ECO removes or moves, each group with its reason.
+``signoff/frozen_except.py`` writes that table from the ECO's change list,
+and ``make frozen-except`` fails when the committed table differs from the
+one the layout gives. The check leaves fill out of placement, and names in
+``except`` that match no change fail it, so the fill that left its place is
+recorded in the change list (``fill_removed``) and not in ``except``.
+
+``tests/eco_changes.py`` lists every added, removed, resized and moved
+instance against the start layout, with fill counted apart. The limit is 3%
+of the instances, as for revision B, and the ECO is expected under 0.5%.
