@@ -51,6 +51,6 @@ SIGNOFF_RUN_REVB = $(SIGNOFF) run signoff/$(TOP)_revb.toml -j $(THREADS)
 
 # The tools that the build needs, checked before CI starts
 tools-present:
-	@for tool in gatesyn laypnr poppy eqcheck signoff verilator openroad; do \
+	@for tool in gatesyn laypnr poppy eqcheck signoff verilator openroad z3 patch; do \
 	    command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
 	done
