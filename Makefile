@@ -247,7 +247,7 @@ REVB_OWN = OWN_DIR=build/own-checks-revb CHECK_DEF_DIR=$(REVB_BUILD) CHECK_LAYOU
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LEVELS := $(TOP) $(TOP)_revb $(TOP)_compact $(ECO_LEVELS)
 
-.PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix release-run-,$(SIGNOFF_LEVELS)) signoff-eco
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix release-run-,$(SIGNOFF_LEVELS)) signoff-eco release-eco
 
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
@@ -296,6 +296,10 @@ signoff-level: $(FINAL_DEF) $(FINAL_GDS)
 # figures in runs/signoff.csv
 release: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix release-run-,$(SIGNOFF_LEVELS))
+
+# The release bars on the two ECO levels alone
+release-eco: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix release-run-,$(ECO_LEVELS))
 
 release-run-$(TOP):
 	$(SIGNOFF_RUN) --release --out build/signoff-release/$(TOP)
