@@ -1191,17 +1191,26 @@ write pointer, which then missed setup by 31 ps.
 outputs of the same name. Half of the vectors put the segment count between
 1,100 and 1,250, so that the rare values at the limit are seen often.
 Registers whose next state then differs are the change's endpoints. The
-script looks at the edge of the change, the released nets whose values the
-patched netlist lacks and the patched nets whose values are new, and tries
-each released net replaced by each patched net or its complement. The
-substitution that mends the most endpoints is kept, with the fewest and
-shallowest new gates breaking ties, until every endpoint agrees. A new
-net's gates come from the patched netlist, and every input whose values a
+script tries each released net of the change's region replaced by each
+patched net of its region, or its complement, starting with the edge of the
+change (released nets whose values the patched netlist lacks, and patched
+nets whose values are new). It keeps the substitution that adds the fewest
+logic levels at the released net's place among those that mend endpoints,
+then the one that mends the most, until every endpoint agrees. A new net's
+gates come from the patched netlist, and every input whose values a
 released net already has is taken from that net.
 
-Simulation only proposes the patch. The routed netlist is proved equal to
-the patched synthesis by sign-off's equivalence check, and to the patched
-RTL by its rtl check.
+Random vectors can miss a case (a packet that ends at a late segment
+position is rare among them), so the plan is proved before it is used. The
+SMT solver compares every register, macro and port input that the segment
+count reaches, in the start netlist with the plan applied against the
+patched netlist, from the same register values. A counterexample joins the
+vectors and the search runs again. For both levels the first plan failed
+the proof, and the second, with one counterexample, passed (run eco-2). An
+earlier plan that was not proved gave six new cells and failed sign-off's
+equiv and rtl checks on 13 registers of the ingress (signoff-b1-1). Sign-off
+then proves the routed netlist equal to the patched synthesis (equiv) and
+to the patched RTL (rtl).
 
 ECO stage
 ~~~~~~~~~
@@ -1233,7 +1242,7 @@ The comparators sit in the ingress beside the input register in the
 north-west, and the drop decision runs about 150 um south and up to 190 um
 across. Setup at SS and hold at FF at those endpoints, before and after the
 ECO, are in ``reports/7_eco_start_endpoints.rpt`` and
-``reports/6_final_endpoints.rpt`` of each level's build. Run eco-1 gave:
+``reports/6_final_endpoints.rpt`` of each level's build. Run eco-2 gave:
 
 .. list-table::
    :header-rows: 1
@@ -1248,9 +1257,9 @@ ECO, are in ``reports/7_eco_start_endpoints.rpt`` and
    * - Drop flag and slice drop
      - 2
      - +211.3 ps
-     - +211.1 ps
+     - +211.6 ps
      - +194.6 ps
-     - +196.5 ps
+     - +197.0 ps
    * - Drop counter
      - 17
      - +136.5 ps
@@ -1260,9 +1269,9 @@ ECO, are in ``reports/7_eco_start_endpoints.rpt`` and
    * - Write pointer
      - 9
      - +74.6 ps
-     - +74.6 ps
+     - +76.0 ps
      - +74.7 ps
-     - +74.7 ps
+     - +78.5 ps
    * - Segment count and store valid
      - 12
      - +219.5 ps
