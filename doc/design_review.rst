@@ -454,7 +454,7 @@ passes at every end position, while 9,217, 9,223 and 9,224 bytes all take
      - The plan names the endpoints compared before and after: the drop
        flag, the drop counter, the write pointer, the segment count and
        store valid, and the write-enable staging.
-     - Endpoint reports of eco-1, table in the plan's section "Functional
+     - Endpoint reports of fn-eco-2, table in the plan's section "Functional
        ECO: largest packet 9,216 bytes"
    * - E4
      - minor

@@ -648,6 +648,72 @@ flat, with ``cso.v`` and ``cso.spef`` read into the block's instance
 arrival through Tcl procedures that the sign-off command installs, so a
 timer that reads them must be able to source it.
 
+Closing conditions
+------------------
+
+Every level was closed with the clock ports driven as every other input, by
+a ``BUFx4_ASAP7_75t_R`` (the SDCs' ``set_driving_cell``), and with no source
+latency: each clock's edge at the port is the reference, and the models'
+arcs start there. The chip's clock nets should reach the block's clock pins
+with transitions no slower than these, or the block's own hold margin
+shrinks. The margins are the block's alone. Flat timing of a chip has read
+a block's internal hold a few picoseconds worse than the block alone, so a
+chip that times the block flat should expect to find part of these margins
+gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 22 22
+
+   * - Level
+     - Hold at FF, sign-off
+     - Hold at FF, flow
+     - ``tx_clk`` rise at SS / FF
+     - ``rx_clk`` rise at SS / FF
+   * - Revision A
+     - +4.5 ps (release-4)
+     - +4.9 ps
+     - 23.9 / 10.9 ps
+     - 19.2 / 8.8 ps
+   * - Revision B
+     - +5.0 ps (release-4)
+     - +6.1 ps
+     - 23.9 / 10.9 ps
+     - 19.2 / 8.8 ps
+   * - Compact derivative
+     - +6.1 ps (release-4)
+     - +5.8 ps
+     - 19.0 / 8.7 ps
+     - 19.8 / 9.1 ps
+   * - Revision A1
+     - @A1HOLD@
+     - +6.1 ps
+     - 23.9 / 10.9 ps
+     - 19.2 / 8.8 ps
+   * - Revision B1
+     - @B1HOLD@
+     - +6.1 ps
+     - 23.9 / 10.9 ps
+     - 19.2 / 8.8 ps
+
+The flow's figures come from ``make closing-report`` on each level's routed
+layout (run closing-1, on the layouts of release-4 and of fn-eco-2), with the
+flow's own extraction. The transitions are those at the clock ports.
+
+Functional ECO (revisions A1 and B1)
+------------------------------------
+
+Revisions A1 and B1 are revisions A and B with the largest packet cut to
+9,216 bytes. A longer packet is dropped whole and counted once in
+``tx_out_drop_count``. Their ports, pins, outlines, clock trees, budgets,
+modes and SDCs are those of A and B, so the chip takes each in place of its
+revision with the same constraints. ``make handoff`` builds their views into
+``build/cso_reva1/handoff/`` and ``build/cso_revb1/handoff/``, with the same
+file names as revision A's and the ECO's change list in
+``eco_changes.txt``, and ``make handoff-check`` reads them back. The change
+is 22 new cells and 21 removed in the ingress, in the north-west, beside
+the segment count's registers.
+
 Compact derivative
 ------------------
 

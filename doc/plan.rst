@@ -1181,9 +1181,9 @@ No tool computes a functional patch, and the patched synthesis differs from
 the released one well beyond the comparators (59,109 cells against 59,167),
 since its optimizer restructures the whole netlist. Copying the changed
 registers' cones from the patched netlist took 178 new cells in a first
-try (run eco-trial-1), and setup then missed by 113 ps after repair. A
+try (run fn-eco-trial-1), and setup then missed by 113 ps after repair. A
 substitution chosen by the endpoints it mends alone took 23 cells
-(eco-trial-2), but added five gates to the path from ``open_valid`` to the
+(fn-eco-trial-2), but added five gates to the path from ``open_valid`` to the
 write pointer, which then missed setup by 31 ps.
 
 ``flow/eco_patch.py`` finds a smaller change. It simulates both netlists on
@@ -1206,7 +1206,7 @@ SMT solver compares every register, macro and port input that the segment
 count reaches, in the start netlist with the plan applied against the
 patched netlist, from the same register values. A counterexample joins the
 vectors and the search runs again. For both levels the first plan failed
-the proof, and the second, with one counterexample, passed (run eco-2). An
+the proof, and the second, with one counterexample, passed (run fn-eco-2). An
 earlier plan that was not proved gave six new cells and failed sign-off's
 equiv and rtl checks on 13 registers of the ingress (signoff-b1-1). Sign-off
 then proves the routed netlist equal to the patched synthesis (equiv) and
@@ -1242,7 +1242,7 @@ The comparators sit in the ingress beside the input register in the
 north-west, and the drop decision runs about 150 um south and up to 190 um
 across. Setup at SS and hold at FF at those endpoints, before and after the
 ECO, are in ``reports/7_eco_start_endpoints.rpt`` and
-``reports/6_final_endpoints.rpt`` of each level's build. Run eco-2 gave:
+``reports/6_final_endpoints.rpt`` of each level's build. Run fn-eco-2 gave:
 
 .. list-table::
    :header-rows: 1

@@ -14,10 +14,10 @@ The gates that changed
 
 The patched synthesis restructured the netlist well beyond the comparators,
 so its cones could not be copied whole. We tried that first. In run
-eco-trial-1 the changed registers' cones took 178 new cells and 95 removed,
+fn-eco-trial-1 the changed registers' cones took 178 new cells and 95 removed,
 and setup missed by 113 ps after repair, because the new drop logic hung
 far-off loads on the released nets and its chains lay scattered. In run
-eco-trial-2 a substitution chosen only by the registers it mends took 23
+fn-eco-trial-2 a substitution chosen only by the registers it mends took 23
 cells, but its new gates recomputed the drop decision behind the late
 ``open_valid`` control path, five gates deep, and the write pointer missed
 setup by 31 ps.
@@ -26,7 +26,7 @@ setup by 31 ps.
 netlists on the same random vectors, half of them with the segment count
 near the limit, and tries released nets replaced by patched ones, preferring
 substitutions that add no logic levels. Its first version stopped there. For
-run eco-1 it replaced two comparator outputs with six new cells, timing
+run fn-eco-1 it replaced two comparator outputs with six new cells, timing
 held, and the first whole sign-off runs of both levels went ahead. The
 sign-off command then showed the plan wrong (signoff-b1-1, and equiv of
 signoff-a1-1 alike):
@@ -46,7 +46,7 @@ with the new test, at packets of 9,217 and 9,223 bytes ending there. Both
 runs were stopped, and the plan is now proved: the SMT solver compares every
 register, macro and port input that the segment count reaches, in the
 start netlist with the plan applied, with the patched netlist. A
-counterexample joins the vectors and the search runs again. Run eco-2
+counterexample joins the vectors and the search runs again. Run fn-eco-2
 (commit 4449c81, the same for both levels):
 
 .. code-block:: text
@@ -79,7 +79,7 @@ Our own equivalence run of A1's routed netlist against the patched RTL
 The ECO stage
 -------------
 
-``make LEVEL=cso_reva1 route`` and ``make LEVEL=cso_revb1 route`` (run eco-2,
+``make LEVEL=cso_reva1 route`` and ``make LEVEL=cso_revb1 route`` (run fn-eco-2,
 2 min 20 s for both on four threads):
 
 .. code-block:: text
@@ -106,7 +106,7 @@ Setup and hold at the changed registers
 ----------------------------------------
 
 The flow's timing at SS for setup and FF for hold, on the start layout under
-the level's constraints and on the ECO result (run eco-2):
+the level's constraints and on the ECO result (run fn-eco-2):
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ at +6.1 ps on B1, in the flow's timing.
 Frozen table and change list
 ----------------------------
 
-``tests/eco_changes.py --list`` (run eco-2):
+``tests/eco_changes.py --list`` (run fn-eco-2):
 
 .. code-block:: text
 
@@ -188,7 +188,7 @@ on the second, which we fixed in the table, not in the layout:
 The change list had counted the two shifted cells as resized only, and it
 now names them as moved too. The check leaves fill out of placement, so
 fill is no longer listed in ``except``, and the change list keeps it as
-``fill_removed``. Run frozen-a1-1 (``--only frozen`` on eco-1's layout)
+``fill_removed``. Run frozen-a1-1 (``--only frozen`` on fn-eco-1's layout)
 then passed with six allowed changes.
 
 The patched bench on the released RTL
