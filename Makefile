@@ -9,6 +9,13 @@ ECO_LEVELS := $(TOP)_reva1 $(TOP)_revb1
 BUILD := build/$(LEVEL)
 export LEVEL
 ECO_LEVEL := $(filter $(LEVEL),$(ECO_LEVELS))
+# The patched copies of rtl/ and tb/ and their synthesis, which both ECO
+# levels take
+ECO_DIR := build/eco
+ECO_PATCH := eco/max_packet_9216.patch
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_NETLIST := $(ECO_DIR)/1_synth.v
 
 # Each ECO level's start level and constraints. The patch's plan looks for
 # the change's edge in the fan-out of the segment count, whose values near
@@ -80,11 +87,6 @@ $(BUILD)/1_synth.v: $(call sum,design.json $(RTL_FILES) tools/synth.tcl constrai
 
 # Functional ECO sources: one patch applied to copies of rtl/ and tb/, and
 # their one synthesis, which both ECO levels take
-ECO_DIR := build/eco
-ECO_PATCH := eco/max_packet_9216.patch
-ECO_SOURCES := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_NETLIST := $(ECO_DIR)/1_synth.v
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 TB_FILES := $(sort $(wildcard tb/*.sv tb/models/*.v))
 ECO_TB_FILES := $(addprefix $(ECO_SOURCES)/,$(TB_FILES))
