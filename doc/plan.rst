@@ -1217,8 +1217,8 @@ ECO stage
 
 ``flow/eco_function.tcl`` runs the plan on the level's start database,
 revision A's routed layout for A1 and revision B's ECO result for B1. The
-level's settings give the start level and its constraints, so both levels
-run the same script. It saves a database after each step
+Makefile gives each level its start level and constraints
+(``ECO_START_NAME``, ``ECO_SDC_NAME``), so both levels run the same script. It saves a database after each step
 (``7_1_patch`` to ``7_4_repair``):
 
 #. Time the start layout under the level's constraints.
