@@ -251,11 +251,13 @@ SIGNOFF_LEVELS := $(TOP) $(TOP)_revb $(TOP)_compact $(ECO_LEVELS)
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix release-run-,$(SIGNOFF_LEVELS)) signoff-eco release-eco
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
+# The patched sources and their synthesis are made once here, before the ECO
+# levels' runs start side by side and read them.
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS) $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 
 # The two ECO levels alone, once both revisions are built
-signoff-eco: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
+signoff-eco: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS) $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(ECO_LEVELS))
 
 signoff-run-$(TOP):
@@ -296,11 +298,11 @@ signoff-level: $(FINAL_DEF) $(FINAL_GDS)
 
 # The release bars on every level, once make signoff has recorded their
 # figures in runs/signoff.csv
-release: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
+release: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS) $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix release-run-,$(SIGNOFF_LEVELS))
 
 # The release bars on the two ECO levels alone
-release-eco: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS)
+release-eco: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS) $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix release-run-,$(ECO_LEVELS))
 
 release-run-$(TOP):
