@@ -4,7 +4,7 @@
         slvt-share slvt-share-faults
 
 POPPY ?= poppy
-OWN_DIR := build/own-checks
+OWN_DIR ?= build/own-checks
 
 # The layout whose netlist the scan shift runs on; make signoff sets the routed one
 CHECK_LAYOUT_DEF ?= $(PLACED_DEF)
