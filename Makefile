@@ -28,7 +28,8 @@ ECO_SEEDS := u_ingress.open_segments[:1100:1250
 ECO_PREFIX := eco_9216_
 ifneq ($(ECO_LEVEL),)
 LAYOUT_SDC := $(ECO_SDC_$(LEVEL))
-SCAN_CHAINS := build/$(ECO_START_$(LEVEL))/scan_chains.txt
+# Both revisions keep revision A's scan chains
+SCAN_CHAINS := build/$(TOP)/scan_chains.txt
 SYNTH_NETLIST := build/eco/1_synth.v
 OWN_RTL = $(ECO_RTL_FILES)
 OWN_MODEL := build/eco/src/tb/cso_model_pkg.sv
