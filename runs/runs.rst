@@ -7,7 +7,9 @@ says sign-off. Area is the standard-cell area without taps and fill. The
 Record column names the title of the record in this folder.
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them with ``--record``
-(release-1), for its record check to compare later runs with. Revision B's
+(release-1 for revisions A and B, signoff-compact-1 for the derivative,
+release-6 for revisions A1 and B1), for its record check to compare later
+runs with. Revision B's
 rows (eco-r1 to eco-1, signoff-revb-1) count slack under revision B's
 budgets, which include the reset paths to the Tx out handshake.
 
@@ -404,3 +406,103 @@ budgets, which include the reset paths to the Tx out handshake.
      - as release-4
      - as release-4
      - Release 1.1
+   * - fn-eco-trial-1
+     - before 937aab6
+     - functional ECO on revision A, the changed registers' cones copied
+     - -112.6
+     - -824.7
+     - +6.1
+     - n/a
+     - 0 router violations
+     - 10,396.4
+     - Functional ECO
+   * - fn-eco-trial-2
+     - before 937aab6
+     - functional ECO on revision A, unproved substitutions of 23 cells
+     - -30.9
+     - -134.3
+     - +6.1
+     - n/a
+     - 0 router violations
+     - n/a
+     - Functional ECO
+   * - fn-eco-1
+     - 937aab6
+     - A1 and B1, unproved plan of six cells
+     - +21.3, +21.1
+     - 0
+     - +6.1, +6.1
+     - n/a
+     - 0 router violations
+     - 10,388.9 (A1)
+     - Functional ECO
+   * - signoff-a1-1, signoff-b1-1
+     - 937aab6
+     - whole sign-off of fn-eco-1, stopped: frozen, equiv, rtl and gatesim failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Functional ECO
+   * - eco-bench-1
+     - 937aab6
+     - patched bench on the released RTL, fails at its first 9,217-byte packet as it must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Functional ECO
+   * - fn-eco-2
+     - 4449c81
+     - A1 and B1, plan proved by the SMT solver, 22 cells
+     - +21.3, +21.1
+     - 0
+     - +6.1, +6.1
+     - n/a
+     - 0 router violations
+     - 10,388.6, 10,389.1
+     - Functional ECO
+   * - eq-a1-2
+     - 4449c81
+     - equivalence of A1's routed netlist with the patched RTL, EQUIVALENT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Functional ECO
+   * - release-6, A1 and B1
+     - 7f6efad
+     - make signoff-eco in a clean clone beside the locked copies, SIGNOFF PASS at both ECO levels
+     - +25.8, +22.4 (sign-off)
+     - 0
+     - +5.0, +5.0 (sign-off)
+     - n/a
+     - 0 beyond stock classes
+     - n/a
+     - Release 1.2
+   * - release-6b
+     - 7f6efad (settings of 08ddca1)
+     - our own checks of A1 and B1 again, in the release clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
+   * - handoff-5
+     - 7f6efad
+     - hand-off views of all five levels, read back in the release clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2

@@ -33,6 +33,23 @@ cso_compact,setup_slack_ns,0.019941
 cso_compact,synth_cells,59155
 cso_compact,timed_endpoints,49484
 cso_compact,wire_length_um,658397
+cso_reva1,bench_latency_cycles,11
+cso_reva1,bench_steady_end_ns,4145.6
+cso_reva1,bench_steady_start_ns,291.2
+cso_reva1,bench_throughput_gbps,544.1
+cso_reva1,cell_area_um2,10388.6
+cso_reva1,core_area_um2,33271.1
+cso_reva1,die_area_um2,34079.9
+cso_reva1,excepted_endpoints,1042
+cso_reva1,exceptions,8
+cso_reva1,hold_slack_ns,0.005048
+cso_reva1,max_delays_ns,1.941
+cso_reva1,period_ns,0.941
+cso_reva1,power_mw,112.273
+cso_reva1,setup_slack_ns,0.025775
+cso_reva1,synth_cells,59097
+cso_reva1,timed_endpoints,49484
+cso_reva1,wire_length_um,678426
 cso_revb,bench_latency_cycles,11
 cso_revb,bench_steady_end_ns,4145.6
 cso_revb,bench_steady_start_ns,291.2
@@ -50,3 +67,20 @@ cso_revb,setup_slack_ns,0.021277
 cso_revb,synth_cells,59155
 cso_revb,timed_endpoints,49485
 cso_revb,wire_length_um,686229
+cso_revb1,bench_latency_cycles,11
+cso_revb1,bench_steady_end_ns,4145.6
+cso_revb1,bench_steady_start_ns,291.2
+cso_revb1,bench_throughput_gbps,544.1
+cso_revb1,cell_area_um2,10389.1
+cso_revb1,core_area_um2,33271.1
+cso_revb1,die_area_um2,34079.9
+cso_revb1,excepted_endpoints,1044
+cso_revb1,exceptions,8
+cso_revb1,hold_slack_ns,0.005045
+cso_revb1,max_delays_ns,1.941
+cso_revb1,period_ns,0.941
+cso_revb1,power_mw,112.454
+cso_revb1,setup_slack_ns,0.022383
+cso_revb1,synth_cells,59097
+cso_revb1,timed_endpoints,49485
+cso_revb1,wire_length_um,686261
