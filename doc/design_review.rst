@@ -470,7 +470,7 @@ passes at every end position, while 9,217, 9,223 and 9,224 bytes all take
        twice.
      - One patch, applied once and synthesized once for both levels. CI
        runs the patched sources' bench once.
-     - CI run ci-7, alone on the machine
+     - CI run ci-alone-1, with nothing else running on the machine
 
 Findings of the release 1.1 review
 ----------------------------------
@@ -491,7 +491,7 @@ Findings of the release 1.1 review
    * - b
      - CI's time of 17 min 44 s was measured with a sign-off run beside it.
      - CI measured again with nothing else running.
-     - ci-7
+     - ci-alone-1
    * - c
      - The derivative's hand-off views were built in a work tree.
      - ``make handoff`` and ``make handoff-check`` of every level in the

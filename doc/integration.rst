@@ -686,12 +686,12 @@ gone.
      - 19.0 / 8.7 ps
      - 19.8 / 9.1 ps
    * - Revision A1
-     - @A1HOLD@
+     - +5.0 ps (release-6)
      - +6.1 ps
      - 23.9 / 10.9 ps
      - 19.2 / 8.8 ps
    * - Revision B1
-     - @B1HOLD@
+     - +5.0 ps (release-6)
      - +6.1 ps
      - 23.9 / 10.9 ps
      - 19.2 / 8.8 ps
