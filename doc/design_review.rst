@@ -490,7 +490,9 @@ Findings of the release 1.1 review
      - README "Results"
    * - b
      - CI's time of 17 min 44 s was measured with a sign-off run beside it.
-     - CI measured again with nothing else running.
+     - CI measured again with nothing else running: 26 min 39 s at
+       08ddca1, with the functional ECO's checks added, over the 20-minute
+       aim.
      - ci-alone-1
    * - c
      - The derivative's hand-off views were built in a work tree.

@@ -506,3 +506,13 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Release 1.2
+   * - ci-alone-1
+     - 08ddca1
+     - .ci/run in a clean clone, empty home folder, nothing else running: green in 26 min 39 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
