@@ -138,6 +138,24 @@ Revision A's, revision B's and the compact derivative's equal release-4's.
      - ``517a24ffb04ea8403b3fb55ea03abbf2972da4977e20d7a4f9125010ac5c5031``
      - ``a68ed43cb3230b06f5b7d3aafebba77d905662ef99d8673c3817b64733ff1165``
 
+CI alone
+--------
+
+``.ci/run`` in a clean clone of commit 08ddca1, with an empty home folder
+and nothing else running on the machine (run ci-alone-1), was green:
+
+.. code-block:: text
+
+   largest_packet: pass
+   touch build/cso/signoff-early-revb/pass
+   CI finished in 26 min 39 s
+
+That is over the 20 minutes that CI aims at. The functional ECO added the
+patched bench's Verilator build and two early sign-off runs, and CI runs
+five early runs in all (A, B, the derivative, A1 and B1), two targets at a
+time. An earlier run of the same checks at 980d75c, with sign-off runs
+beside it, took 31 min 4 s.
+
 @RELEASE_BARS@
 
 Not run
