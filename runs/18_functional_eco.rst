@@ -213,3 +213,27 @@ the released RTL its ``errors`` test failed too (its boundary sizes moved to
 9,217 bytes) while the other nine passed. ``make eco-bench`` (run
 eco-bench-2) passed all eleven in Verilator, with 544.10 Gb/s and a latency
 of 11 cycles.
+
+What the new test leaves out
+----------------------------
+
+These gaps of ``largest_packet`` and the changed tests were found in
+reading them, and stay open:
+
+* The resets cut only Tx in, only a 9,600-byte packet from segment 0, and
+  only at 1,120 and 1,168 segments. None cuts at exactly 1,152 segments,
+  none cuts a packet partly sent on Tx out, and none comes under
+  back-pressure.
+* No test drops an oversize packet under back-pressure on Tx out, before or
+  after the change.
+* The short packets beside the long ones are random bytes with a random
+  profile, so they test placement in the beat, not checksums.
+* A packet that leaks past the limit is recognised by its start segment and
+  first 8 bytes. One that came out altered there still fails the run, but
+  its message does not name its size.
+* When the drop count is too high, the message names the last 9,216-byte
+  packet as the one to look at, although the list of recent packets in the
+  same message shows the real 9,217-byte drop.
+* Each test runs one seed, and Verilator and the simulator draw different
+  packets from it. ``make sim-engines`` (``SUM_ENGINES`` 2, 3 and 4) was not
+  run on the patched sources.
