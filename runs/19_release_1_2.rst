@@ -156,7 +156,19 @@ five early runs in all (A, B, the derivative, A1 and B1), two targets at a
 time. An earlier run of the same checks at 980d75c, with sign-off runs
 beside it, took 31 min 4 s.
 
-@RELEASE_BARS@
+Release bars
+------------
+
+``make release-eco THREADS=6 SIGNOFF_JOBS=2`` (release-7) then ran the
+sign-off command's release bars on both ECO levels in the same clone,
+against the figures that release-6 recorded there, from 22:40:10 to
+23:49:25 (69 min 15 s), with nothing else running:
+
+.. code-block:: text
+
+   SIGNOFF PASS cso_revb1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cso_reva1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 
 Not run
 -------
@@ -166,3 +178,4 @@ Not run
   release-4 signed off the same layouts and nothing of theirs changed.
 * The release bars of A, B and the derivative (release-5 ran them on the
   same layouts).
+* ``make release`` of all five levels as one run.

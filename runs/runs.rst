@@ -516,3 +516,13 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Release 1.2
+   * - release-7, A1 and B1
+     - 7f6efad
+     - make release-eco in the release clone, SIGNOFF PASS at both ECO levels
+     - as release-6
+     - 0
+     - as release-6
+     - n/a
+     - as release-6
+     - n/a
+     - Release 1.2
