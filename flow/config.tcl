@@ -37,18 +37,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL*}
 # Floorplan
 set site_name asap7sc7p5t
 
-# Outline, macro row and placement density of the level that make names
-if {[info exists ::env(LEVEL)]} {
-  set level $::env(LEVEL)
-} else {
-  set level $design_name
-}
-set level_settings [file join [file dirname [info script]] levels $level.tcl]
-if {![file exists $level_settings]} {
-  error "no layout settings for level $level"
-}
-source $level_settings
-
 # Macros
 set buffer_macro fakeram_256x128
 set store_macro fakeregfile_128x64
@@ -62,9 +50,10 @@ set tap_reach 30.0
 set pin_layers_north_south {M5 M7}
 set pin_layers_west_east {M4 M6}
 
-# Revision A puts the passthrough exits on the north edge's middle third,
-# revision B on its eastern third.
+# Passthrough exits on the north edge's middle or eastern third, and the
+# second stage's fence between two fractions of the die width
 set rx_out_third middle
+set passthrough_out_span {{1 2} {5 6}}
 
 # Passthrough stages
 set passthrough_instance u_passthrough
@@ -95,6 +84,19 @@ set place_seed 1
 set place_setup_margin 10
 set port_buffer BUFx4_ASAP7_75t_R
 
+# Revision B's reset path edits, made at placement by a level that asks for
+# them, with their own setup margin
+set reset_path_edits 0
+set reset_setup_margin 20
+
+# Spare cells, created after the scan stitch on a lattice of the given pitch
+# in um. An empty group makes none.
+set spare_group {}
+set spare_flop {}
+set spare_tie {}
+set spare_pitch 30.0
+set spare_rx_flops 0
+
 # Clock trees
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -114,11 +116,14 @@ set route_hold_margin 10
 set slew_margin 20
 set route_entry_miss 20
 # Fill comes in each threshold flavour, since a gap takes the implant of the
-# cells beside it
+# cells beside it. Decap goes in ahead of detailed routing where a level
+# lists it.
 set fill_cells {}
 foreach vt {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+set decap_cells {}
+set decap_share 0.5
 
 # Scan
 set scan_twins {DFFHQNx SDFHx}
@@ -128,3 +133,15 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_mode_port scan_mode
 set scan_out_gate_cell AND2x2_ASAP7_75t_R
+
+# The level that make names, last, so that its settings win
+if {[info exists ::env(LEVEL)]} {
+  set level $::env(LEVEL)
+} else {
+  set level $design_name
+}
+set level_settings [file join [file dirname [info script]] levels $level.tcl]
+if {![file exists $level_settings]} {
+  error "no layout settings for level $level"
+}
+source $level_settings

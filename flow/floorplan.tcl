@@ -422,10 +422,12 @@ set widen [expr {max(0.0, ($needed / $band_height - ($rx_in_high - $rx_in_low)) 
 fence passthrough_in $first_stage [expr {$rx_in_low - $widen}] [expr {$rx_in_high + $widen}] \
   $core_bottom [expr {$core_bottom + [snap $band_height $row_height]}]
 
-# The second stage sits under the north edge between its middle and the
-# middle of its eastern third, as near to revision A's exits as to B's.
-set x_low [expr {$die_width / 2.0}]
-set x_high [expr {$die_width * 5.0 / 6.0}]
+# The second stage sits under the north edge, across the span that the
+# level gives as fractions of the die width. Revision A's runs from the
+# middle to the middle of the eastern third, as near to its exits as to B's.
+lassign $passthrough_out_span low high
+set x_low [expr {$die_width * [lindex $low 0] / double([lindex $low 1])}]
+set x_high [expr {$die_width * [lindex $high 0] / double([lindex $high 1])}]
 set needed [expr {[stage_area $second_stage] / $passthrough_density}]
 set depth [expr {ceil($needed / ($x_high - $x_low) / $row_height) * $row_height}]
 fence passthrough_out $second_stage $x_low $x_high [expr {$core_top - $depth}] $core_top

@@ -27,3 +27,23 @@ set passthrough_density 0.55
 
 # Placement
 set place_density 0.62
+
+# Passthrough exits in the north edge's middle third, and the second stage
+# from the die's middle to the middle of its eastern third
+set rx_out_third middle
+set passthrough_out_span {{1 2} {5 6}}
+
+# Hold margins at the clock tree and at routing, in ps
+set hold_margin 5
+set route_hold_margin 10
+
+# No reset path edits, spares or decap
+set reset_path_edits 0
+set spare_group {}
+set spare_rx_flops 0
+set decap_cells {}
+set fill_cells {
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
