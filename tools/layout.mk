@@ -19,12 +19,15 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THRE
 
 LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
 FLOORPLAN_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+PLACE_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+                 flow/reset_edits.tcl flow/report.tcl
 
 # From the clock trees on, the scripts take laypnr's own options from this file
 LAYOUT_OPTIONS := tools/layout_options.tcl
-CTS_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/cts.tcl flow/report.tcl flow/clock_report.tcl $(LAYOUT_OPTIONS)
-ROUTE_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/route.tcl flow/report.tcl flow/clock_report.tcl $(LAYOUT_OPTIONS)
+CTS_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/cts.tcl flow/reset_edits.tcl flow/report.tcl \
+               flow/clock_report.tcl $(LAYOUT_OPTIONS)
+ROUTE_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/route.tcl flow/reset_edits.tcl flow/report.tcl \
+                 flow/clock_report.tcl $(LAYOUT_OPTIONS)
 
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 CTS_DEF := $(BUILD)/4_cts.def
@@ -133,8 +136,8 @@ $(FINAL_GDS): $(call sum,$(FINAL_DEF) flow/stream_gds.py)
 # Revision B: the ECO script on revision A's routed layout, and its GDS
 REVB_BUILD := build/$(TOP)_revb
 REVB_SDC := constraints/$(TOP)_revb_func.sdc
-ECO_SCRIPTS := flow/config.tcl flow/setup.tcl flow/eco.tcl flow/eco_paths.tcl flow/report.tcl flow/clock_report.tcl \
-               $(LAYOUT_OPTIONS) $(ECO_OPTIONS)
+ECO_SCRIPTS := flow/config.tcl flow/levels/$(TOP).tcl flow/setup.tcl flow/eco.tcl flow/reset_edits.tcl flow/eco_paths.tcl \
+               flow/report.tcl flow/clock_report.tcl $(LAYOUT_OPTIONS) $(ECO_OPTIONS)
 REVB_FINAL_DEF := $(REVB_BUILD)/6_final.def
 REVB_FINAL_GDS := $(REVB_BUILD)/6_final.gds
 REVB_FINAL_DB := $(REVB_BUILD)/6_final.odb
