@@ -37,6 +37,18 @@ OWN_DIR := build/own-checks-$(LEVEL)
 endif
 # Revision B1 keeps revision B's exits on the eastern third
 FLOORPLAN_CHECK_ENV := $(if $(filter $(TOP)_revb1,$(LEVEL)),RX_OUT_THIRD=east)
+
+# Revision C lays out the patched synthesis afresh, under revision B's
+# functional constraints, with its own scan chains
+REVC := $(TOP)_revc
+ifeq ($(LEVEL),$(REVC))
+LAYOUT_NETLIST := $(ECO_NETLIST)
+LAYOUT_SDC := constraints/$(TOP)_revb_func.sdc
+SYNTH_NETLIST := $(ECO_NETLIST)
+OWN_RTL = $(ECO_RTL_FILES)
+OWN_MODEL := build/eco/src/tb/cso_model_pkg.sv
+OWN_DIR := build/own-checks-$(LEVEL)
+endif
 # The RTL's default, so that netlist, bench and equivalence agree unless make says otherwise
 SUM_ENGINES ?= $(shell sed -n 's/.*parameter int SUM_ENGINES = \([0-9]\).*/\1/p' rtl/cso.sv)
 

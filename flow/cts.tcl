@@ -213,6 +213,12 @@ set cells_before [llength [$block getInsts]]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+
+# The Rx reset mux reads ahead of any hold cell that repair put on rx_rst_n
+if {$reset_path_edits} {
+  source $flow_dir/reset_edits.tcl
+  rx_reset_ahead_of_hold cts 0
+}
 detailed_placement
 check_placement
 

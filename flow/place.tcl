@@ -16,6 +16,11 @@ write_db $results/3_1_global.odb
 # Scan chains, then repair and legal places
 source $flow_dir/scan_stitch.tcl
 
+# Spares come after the stitch, so that no chain takes their flops
+if {[llength $spare_group] > 0} {
+  source $flow_dir/spares.tcl
+}
+
 # Every port that meets a gate gets a buffer of its own: the reset gates of
 # the valids and the sideband, the scan output gates, and the inputs that
 # reach logic directly. Repair would take such a buffer out again as one that
@@ -55,6 +60,13 @@ foreach term [$block getBTerms] {
   incr port_buffers
 }
 puts "place: $port_buffers port buffers"
+
+# Revision B's reset path edits, on the buffered ports
+if {$reset_path_edits} {
+  source $flow_dir/reset_edits.tcl
+  copy_tx_reset_mux place
+  reset_port_buffers_slvt place
+}
 
 estimate_parasitics -placement
 repair_design

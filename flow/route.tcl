@@ -26,6 +26,10 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+if {$reset_path_edits} {
+  source $flow_dir/reset_edits.tcl
+  rx_reset_ahead_of_hold route 0
+}
 repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement
@@ -41,6 +45,27 @@ set setup_slack [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::format_ti
 set hold_slack [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::format_time [sta::worst_slack_scene $scene min] 1}]]
 if {$setup_slack < -$route_entry_miss || $hold_slack < -$route_entry_miss} {
   error "global route misses timing by too much to route: setup $setup_slack ps, hold $hold_slack ps"
+}
+
+# Decap goes into the rows' gaps before the wires, where the grid's drop
+# ranks them, so the densest switching gets it first. Each cell is weighted
+# by its width in sites, and the level's share of the free sites is filled.
+if {[llength $decap_cells] > 0} {
+  set free_sites 0
+  foreach row [$block getRows] {
+    incr free_sites [$row getSiteCount]
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" || [string match "CORE_*" [$master getType]]} {
+      incr free_sites [expr {-[$master getWidth] / $site_width}]
+    }
+  }
+  analyze_power_grid -net $power_net -corner slow
+  insert_decap -target_cap [expr {$decap_share * $free_sites}] -cells $decap_cells
+  global_connect
+  puts "route: decap for [format %.0f [expr {$decap_share * $free_sites}]] of $free_sites free sites"
 }
 
 detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
@@ -62,7 +87,7 @@ check_placement
 
 write_db $results/6_final.odb
 write_def $results/6_final.def
-write_verilog -remove_cells $fill_cells $results/6_final.v
+write_verilog -remove_cells [concat $fill_cells [dict keys $decap_cells]] $results/6_final.v
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -40,7 +40,7 @@ lassign $scan_twins plain_prefix scan_prefix
 set domains {}
 set unclocked {}
 foreach inst [$block getInsts] {
-  if {![string match "${scan_prefix}*" [[$inst getMaster] getName]]} {
+  if {![string match "${scan_prefix}*" [[$inst getMaster] getName]] || [string match "spare_*" [$inst getName]]} {
     continue
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]
