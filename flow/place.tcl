@@ -64,6 +64,9 @@ puts "place: $port_buffers port buffers"
 # Revision B's reset path edits, on the buffered ports
 if {$reset_path_edits} {
   source $flow_dir/reset_edits.tcl
+  source $flow_dir/reset_paths.tcl
+  estimate_parasitics -placement
+  report_reset_paths 3_place_unedited
   copy_tx_reset_mux place
   reset_port_buffers_slvt place
 }
@@ -86,6 +89,9 @@ write_def $results/3_place.def
 estimate_parasitics -placement
 set stage 3_place
 source $flow_dir/report.tcl
+if {$reset_path_edits} {
+  report_reset_paths 3_place
+}
 
 # Congestion: a trial global route, after the database is saved
 global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt

@@ -38,6 +38,10 @@ global_route -end_incremental -congestion_report_file $reports/5_global_congesti
 estimate_parasitics -global_routing
 set stage 5_global
 source $flow_dir/report.tcl
+if {$reset_path_edits} {
+  source $flow_dir/reset_paths.tcl
+  report_reset_paths 5_global
+}
 
 # Detailed routing only on a route whose timing is nearly met; a wider miss
 # is mended before the long step, not after it.
@@ -97,6 +101,9 @@ foreach scene [sta::scenes] {
 }
 set stage 6_final
 source $flow_dir/report.tcl
+if {$reset_path_edits} {
+  report_reset_paths 6_final
+}
 set report [open $reports/6_final.rpt a]
 puts $report "router violations: $violations"
 close $report
