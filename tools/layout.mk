@@ -20,13 +20,13 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THRE
 LEVEL_SETTINGS := flow/levels/$(LEVEL).tcl
 FLOORPLAN_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
-                 flow/reset_edits.tcl flow/report.tcl
+                 flow/reset_edits.tcl flow/reset_paths.tcl flow/report.tcl
 
 # From the clock trees on, the scripts take laypnr's own options from this file
 LAYOUT_OPTIONS := tools/layout_options.tcl
 CTS_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/cts.tcl flow/reset_edits.tcl flow/report.tcl \
                flow/clock_report.tcl $(LAYOUT_OPTIONS)
-ROUTE_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/route.tcl flow/reset_edits.tcl flow/report.tcl \
+ROUTE_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/setup.tcl flow/route.tcl flow/reset_edits.tcl flow/reset_paths.tcl flow/report.tcl \
                  flow/clock_report.tcl $(LAYOUT_OPTIONS)
 
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
