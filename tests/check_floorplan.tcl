@@ -2,6 +2,7 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/config.tcl
+source $root/tests/layout_regions.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -317,13 +318,15 @@ proc check_group {name pattern edge low high} {
 
 check_group pins_tx_in {tx_in_*} north 0 $third
 check_group pins_tx_out {tx_out_*} south 0 $die_width
-# Revision B's layout is checked with RX_OUT_THIRD=east
+# The exit third is the level's, and RX_OUT_THIRD overrides it for a layout
+# of another level, such as revision B's ECO on revision A's settings
 if {[info exists ::env(RX_OUT_THIRD)]} {
   set rx_out_third $::env(RX_OUT_THIRD)
 }
 switch $rx_out_third {
   middle {check_group pins_rx_out {rx_out_*} north $third [expr {2 * $third}]}
   east {check_group pins_rx_out {rx_out_*} north [expr {2 * $third}] $die_width}
+  default {result pins_rx_out 0 "no exit third '$rx_out_third'"}
 }
 set macro_top [um [[[lindex $buffers 0] getBBox] yMax]]
 foreach pattern {tx_clk rx_clk tx_rst_n rx_rst_n scan_*} {
@@ -474,14 +477,20 @@ proc source_cell {net} {
   return NULL
 }
 
-# Scan: every flop that can be scanned is, on one chain of its own clock
+# Scan: every flop that can be scanned is, on one chain of its own clock.
+# Spare flops are known by their spare_ names alone and stay off the chains.
 set scan_flops {}
+set spare_flops 0
 set synchronizers {}
 set plain {}
 lassign $scan_twins plain_prefix scan_prefix
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[is_scan_flop $inst]} {
+  if {[string match spare_* [$inst getName]]} {
+    if {[$master isSequential]} {
+      incr spare_flops
+    }
+  } elseif {[is_scan_flop $inst]} {
     dict set scan_flops [$inst getName] 0
   } elseif {[string match "${plain_prefix}*" [$master getName]]} {
     lappend plain [$inst getName]
@@ -494,6 +503,7 @@ result scan_swapped [expr {[llength $plain] == 0}] \
 
 set chain 0
 set lengths {}
+set chained_spares {}
 foreach {clock count} $scan_chains {
   for {set k 0} {$k < $count} {incr k} {
     set faults {}
@@ -515,11 +525,19 @@ foreach {clock count} $scan_chains {
         }
         set flop [lindex $loads 0]
         set name [$flop getName]
-        if {[dict get $scan_flops $name]} {
+        if {[string match spare_* $name]} {
+          if {[dict exists $chained_spares $name]} {
+            lappend faults "$name is on two chains or a loop"
+            break
+          }
+          dict set chained_spares $name 1
+          lappend faults "spare flop $name on the chain after step $length"
+        } elseif {[dict get $scan_flops $name]} {
           lappend faults "$name is on two chains or a loop"
           break
+        } else {
+          dict set scan_flops $name 1
         }
-        dict set scan_flops $name 1
         set root [clock_root [[$flop findITerm CLK] getNet]]
         if {$root ne $clock} {
           lappend faults "$name runs on $root"
@@ -557,7 +575,7 @@ foreach {clock count} $scan_chains {
 
 set loose [lmap {name used} $scan_flops {expr {$used ? [continue] : $name}}]
 result scan_coverage [expr {[llength $loose] == 0}] \
-  [expr {[llength $loose] ? "[llength $loose] scan flops on no chain, such as [lindex $loose 0]" : "every scan flop on a chain"}]
+  [expr {[llength $loose] ? "[llength $loose] scan flops on no chain, such as [lindex $loose 0]" : "every scan flop on a chain, $spare_flops spare flops skipped"}]
 
 set faults {}
 dict for {clock counts} $lengths {
@@ -571,8 +589,11 @@ dict for {clock counts} $lengths {
 }
 result scan_balance [expr {![string match "* run from *" $faults]}] [join $faults "; "]
 
-# Passthrough stages: the exit registers under the north edge between its
-# middle and the middle of its eastern third, the entry ones in the south band
+# Passthrough stages: the exit registers under the north edge within the
+# level's span of the die width, the entry ones in the south band
+lassign $passthrough_out_span span_low span_high
+set exit_low [expr {$die_width * [lindex $span_low 0] / double([lindex $span_low 1])}]
+set exit_high [expr {$die_width * [lindex $span_high 0] / double([lindex $span_high 1])}]
 set faults {}
 set exits 0
 foreach port [pins_like {rx_out_*}] {
@@ -595,12 +616,12 @@ foreach port [pins_like {rx_out_*}] {
   set box [$cell getBBox]
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [$box yMin]]
-  if {$x < $die_width / 2.0 - 1 || $x > $die_width * 5.0 / 6.0 + 1 || $y < $core_top - 20} {
+  if {$x < $exit_low - 1 || $x > $exit_high + 1 || $y < $core_top - 20} {
     lappend faults "$port from [$cell getName] at [format {%.1f %.1f} $x $y]"
   }
 }
 result passthrough_exit [expr {[llength $faults] == 0 && $exits > 0}] \
-  [expr {[llength $faults] ? "[llength $faults] faults, such as [lindex $faults 0]" : "$exits exit registers in the north band from [format %.1f [expr {$die_width / 2.0}]] to [format %.1f [expr {$die_width * 5 / 6.0}]] um"}]
+  [expr {[llength $faults] ? "[llength $faults] faults, such as [lindex $faults 0]" : "$exits exit registers in the north band from [format %.1f $exit_low] to [format %.1f $exit_high] um"}]
 
 set faults {}
 set entries 0
@@ -634,6 +655,37 @@ foreach port [pins_like {rx_in_*}] {
 }
 result passthrough_entry [expr {[llength $faults] == 0 && $entries > 0}] \
   [expr {[llength $faults] ? "[llength $faults] faults, such as [lindex $faults 0]" : "$entries entry registers in the south band"}]
+
+# Spare groups: as many in each region as a lattice of the level's pitch
+# gives, or none at all where the level has no spares. The spare check looks
+# at the groups' contents, wiring and reach.
+set spare_groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_g([0-9]+)_} [$inst getName] -> region number]} {
+    dict set spare_groups $region $number 1
+  }
+}
+set faults {}
+set found {}
+if {[llength $spare_group] == 0} {
+  dict for {region numbers} $spare_groups {
+    lappend faults "[dict size $numbers] groups in $region"
+  }
+  set detail "the level has no spares and the layout none"
+} else {
+  foreach region [standard_cell_regions $block $macro_halo $store_macro] {
+    set name [lindex $region 0]
+    set want [lattice_groups $region $spare_pitch]
+    set have [expr {[dict exists $spare_groups $name] ? [dict size [dict get $spare_groups $name]] : 0}]
+    lappend found "$name $have"
+    if {$have != $want} {
+      lappend faults "$name has $have groups, the lattice $want"
+    }
+  }
+  set detail "groups on a $spare_pitch um lattice: [join $found {, }]"
+}
+result spare_lattice [expr {[llength $faults] == 0}] \
+  [expr {[llength $faults] ? "[llength $faults] faults, such as [join [lrange $faults 0 2] {; }]" : $detail}]
 
 # Layers: signals on M1 to M7, M8 and M9 for the supplies alone
 set faults {}

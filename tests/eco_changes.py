@@ -170,6 +170,15 @@ def is_fill(master):
     return master.startswith("FILLER")
 
 
+def is_decap(master):
+    return master.startswith("DECAP")
+
+
+# Decaps fill the rows as plain fill does, and an ECO may move or remove them
+def is_filling(master):
+    return is_fill(master) or is_decap(master)
+
+
 def is_frozen(master):
     return master.startswith("TAPCELL") or not STANDARD_CELL.search(master)
 
@@ -177,10 +186,12 @@ def is_frozen(master):
 def compare(before, after, limit, listing=False):
     fill_before = sum(1 for master, _ in before.values() if is_fill(master))
     fill_after = sum(1 for master, _ in after.values() if is_fill(master))
-    cells_before = {name: value for name, value in before.items() if not is_fill(value[0])}
-    cells_after = {name: value for name, value in after.items() if not is_fill(value[0])}
+    decap_before = sum(1 for master, _ in before.values() if is_decap(master))
+    decap_after = sum(1 for master, _ in after.values() if is_decap(master))
+    cells_before = {name: value for name, value in before.items() if not is_filling(value[0])}
+    cells_after = {name: value for name, value in after.items() if not is_filling(value[0])}
     if not cells_before:
-        raise DefError("the first DEF has no instances besides fill")
+        raise DefError("the first DEF has no instances besides fill and decap")
 
     changes = {"added": [], "removed": [], "resized": [], "moved": []}
     for name, (master, placement) in cells_before.items():
@@ -199,15 +210,17 @@ def compare(before, after, limit, listing=False):
     counts = ", ".join(f"{len(names):,} {kind}" for kind, names in changes.items())
     lines = [
         f"eco_changes: {changed:,} of {total:,} instances changed ({shown}%): {counts}; "
-        f"fill {fill_before:,} before, {fill_after:,} after; limit {limit.normalize():f}%",
+        f"fill {fill_before:,} before, {fill_after:,} after; decap {decap_before:,} before, {decap_after:,} after; "
+        f"limit {limit.normalize():f}%",
         "PASS" if share < Fraction(limit) else "FAIL",
-        "Fill cells (masters FILLER*) are counted apart and left out of the instance total "
-        "and the percentage, because the ECO removes and places them again.",
+        "Fill cells (masters FILLER*) and decap cells (DECAP*) are counted apart and left out of the instance "
+        "total and the percentage, because the ECO removes and places them again.",
     ]
 
-    # Fill that left its place, listed with the rest for the frozen check
-    fill_after_places = {name: value for name, value in after.items() if is_fill(value[0])}
-    fill_gone = sorted(name for name, value in before.items() if is_fill(value[0]) and fill_after_places.get(name) != value)
+    # Fill and decap that left their place, listed with the rest for the frozen check
+    filling_after = {name: value for name, value in after.items() if is_filling(value[0])}
+    fill_gone = sorted(name for name, value in before.items() if is_fill(value[0]) and filling_after.get(name) != value)
+    decap_gone = sorted(name for name, value in before.items() if is_decap(value[0]) and filling_after.get(name) != value)
 
     # Taps and macros count as instances, and a change to any of them fails
     for kind, names in changes.items():
@@ -227,6 +240,8 @@ def compare(before, after, limit, listing=False):
                     lines.append(f"moved {name} {masters}")
         for name in fill_gone:
             lines.append(f"fill_removed {name} {before[name][0]}")
+        for name in decap_gone:
+            lines.append(f"decap_removed {name} {before[name][0]}")
     return lines
 
 

@@ -9,7 +9,7 @@ ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1000 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 1000 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 1080 1620 N DO 1000 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 1080 1890 FS DO 1000 BY 1 STEP 54 0 ;
-COMPONENTS 48 ;
+COMPONENTS 52 ;
     - u_backend.gen_column\[0\].u_sram.u_macro fakeram_256x128 + FIXED ( 2106 12960 ) FN ;
     - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 1080 1080 ) N ;
     - TAP_1 TAPCELL_ASAP7_75t_R + FIXED ( 1080 1350 ) FS ;

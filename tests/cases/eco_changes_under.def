@@ -9,7 +9,7 @@ ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1000 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 1000 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 1080 1620 N DO 1000 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 1080 1890 FS DO 1000 BY 1 STEP 54 0 ;
-COMPONENTS 47 ;
+COMPONENTS 51 ;
     - u_backend.gen_column\[0\].u_sram.u_macro fakeram_256x128 + FIXED ( 2106 12960 ) FN ;
     - TAP_1 TAPCELL_ASAP7_75t_R + FIXED ( 1080 1350 ) FS ;
     - TAP_2 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 1080 1620 ) N ;
@@ -57,6 +57,10 @@ COMPONENTS 47 ;
     - spare_inv INVx1_ASAP7_75t_R + UNPLACED ;
     - hold_buffer_7 HB2xp67_ASAP7_75t_R + SOURCE TIMING + PLACED ( 3564 1890 ) FS ;
     - _1021_ AND3x1_ASAP7_75t_R + PLACED ( 3888 1890 ) FS ;
+    - DECAP_0_20 DECAPx2_ASAP7_75t_R + SOURCE DIST + PLACED ( 10638 1080 ) N ;
+    - DECAP_1_30 DECAPx4_ASAP7_75t_R + SOURCE DIST + PLACED ( 7452 1350 ) FS ;
+    - DECAP_2_40 DECAPx10_ASAP7_75t_R + SOURCE DIST + PLACED ( 9072 1620 ) N ;
+    - DECAP_3_50 DECAPx1_ASAP7_75t_R + SOURCE DIST + PLACED ( 4482 1890 ) FS ;
     - FILLER_0_10 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 10314 1080 ) N ;
     - FILLER_0_12 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 10422 1080 ) N ;
     - FILLER_0_14 FILLERxp5_ASAP7_75t_R + SOURCE DIST + PLACED ( 10530 1080 ) N ;
