@@ -1,7 +1,7 @@
-# Our own checks beside the sign-off command: scan shift, four-state runs, SLVT share
+# Our own checks beside the sign-off command: scan shift, four-state runs, SLVT share, spare cells
 
 .PHONY: own-checks own-checks-faults scan-shift scan-shift-faults fourstate fourstate-faults \
-        slvt-share slvt-share-faults
+        slvt-share slvt-share-faults spare-check spare-check-faults
 
 POPPY ?= poppy
 OWN_DIR ?= build/own-checks
@@ -63,13 +63,26 @@ scan_shift_run = $(POPPY_GATES) --top scan_shift_tb --cache $(OWN_DIR)/cache/sca
     $(1) $(basename $(CHECK_NETLIST))_cells.v $(BENCH_MODELS) $(KIT_CELL_MODELS) tests/scan_shift_tb.sv \
     $$(cat $(OWN_DIR)/scan_lengths.txt) > $(2) 2>&1
 
+# The design's scan flops against the chain list. Spare flops are known by
+# their spare_ names alone: the netlist's are skipped, and the list must name
+# none. Sets count_fault and spares. $(1) netlist, $(2) chain list
+scan_count = count_fault=""; \
+    flops=$$(grep '^ *SDF' $(1) | grep -vc '^ *SDF[^ ]* spare_'); \
+    spares=$$(grep -c '^ *SDF[^ ]* spare_' $(1)); \
+    chained=$$(wc -l < $(2)); \
+    listed=$$(awk '$$3 ~ /^spare_/ { print $$3 }' $(2) | head -3 | paste -sd' '); \
+    if [ -n "$$listed" ]; then \
+        count_fault="spare flops in the chain list, such as $$listed"; \
+    elif [ "$$flops" != "$$chained" ]; then \
+        count_fault="$$chained flops in chains, $$flops design scan flops in $$(basename $(1)) besides $$spares spares"; \
+    fi
+
 # Scan shift through every chain
 scan-shift: $(CHECK_NETLIST) $(basename $(CHECK_NETLIST))_cells.v $(OWN_DIR)/scan_lengths.txt
 	@started=$$(date +%s); \
-	flops=$$(grep -c '^ *SDF' $(CHECK_NETLIST)); \
-	chained=$$(wc -l < $(SCAN_CHAINS)); \
-	if [ "$$flops" != "$$chained" ]; then \
-	    echo "scan_shift: FAIL $$chained flops in chains, $$flops scan flops in $(CHECK_NETLIST)"; exit 1; \
+	$(call scan_count,$(CHECK_NETLIST),$(SCAN_CHAINS)); \
+	if [ -n "$$count_fault" ]; then \
+	    echo "scan_shift: FAIL $$count_fault"; exit 1; \
 	fi; \
 	$(call scan_shift_run,$(CHECK_NETLIST),$(OWN_DIR)/scan_shift.log); status=$$?; \
 	seconds=$$(( $$(date +%s) - started )); \
@@ -79,17 +92,41 @@ scan-shift: $(CHECK_NETLIST) $(basename $(CHECK_NETLIST))_cells.v $(OWN_DIR)/sca
 	fi; \
 	result=$$(sed -n 's/^SCAN SHIFT PASS: //p' $(OWN_DIR)/scan_shift.log); \
 	lengths=$$(sed 's/.*=//' $(OWN_DIR)/scan_lengths.txt | sort -n | sed -n '1p;$$p' | paste -sd-); \
-	echo "scan_shift: PASS $$result of lengths $$lengths, $(notdir $(CHECK_LAYOUT_DEF)) ($$seconds s)"
+	echo "scan_shift: PASS $$result of lengths $$lengths, $$spares spare flops skipped, $(notdir $(CHECK_LAYOUT_DEF)) ($$seconds s)"
 
-# The same bench on copies with two links crossed between chains and one link open
+# The same check on copies with two links crossed between chains, one link
+# open, and a design flop left off its chain and out of the list. A level
+# with spares adds a spare flop stitched into a chain, and one named in the
+# list. Each case gives the count of failing chains, or count where the flop
+# count must stop it before the bench.
+SCAN_FAULTS := crossed:2 broken:1 unchained:count $(if $(SPARES),spare_stitched:1 spare_listed:count)
+
 scan-shift-faults: $(CHECK_NETLIST) $(basename $(CHECK_NETLIST))_cells.v $(OWN_DIR)/scan_lengths.txt
 	@started=$$(date +%s); \
 	mkdir -p $(OWN_DIR)/faults; \
 	python3 tests/cases/scan_faults.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
-	    --crossed $(OWN_DIR)/faults/crossed.v --broken $(OWN_DIR)/faults/broken.v || exit 1; \
+	    --crossed $(OWN_DIR)/faults/crossed.v --broken $(OWN_DIR)/faults/broken.v \
+	    --unchained $(OWN_DIR)/faults/unchained.v --unchained-chains $(OWN_DIR)/faults/unchained_chains.txt \
+	    $(if $(SPARES),--spare-stitched $(OWN_DIR)/faults/spare_stitched.v \
+	        --spare-listed-chains $(OWN_DIR)/faults/spare_listed_chains.txt) || exit 1; \
 	results=""; \
-	for fault in crossed:2 broken:1; do \
+	for fault in $(SCAN_FAULTS); do \
 	    name=$${fault%:*}; chains=$${fault#*:}; log=$(OWN_DIR)/faults/scan_$$name.log; \
+	    netlist=$(OWN_DIR)/faults/$$name.v; list=$(OWN_DIR)/faults/$${name}_chains.txt; \
+	    [ -f $$netlist ] || netlist=$(CHECK_NETLIST); \
+	    [ -f $$list ] || list=$(SCAN_CHAINS); \
+	    $(call scan_count,$$netlist,$$list); \
+	    if [ "$$chains" = count ]; then \
+	        if [ -z "$$count_fault" ]; then \
+	            echo "scan_shift_faults: FAIL the flop count passed the $$name case"; exit 1; \
+	        fi; \
+	        echo "$$name: $$count_fault"; \
+	        results="$$results $$name (count: $$count_fault),"; \
+	        continue; \
+	    fi; \
+	    if [ -n "$$count_fault" ]; then \
+	        echo "scan_shift_faults: FAIL the $$name case stopped at the flop count: $$count_fault"; exit 1; \
+	    fi; \
 	    if $(call scan_shift_run,$(OWN_DIR)/faults/$$name.v,$$log); then \
 	        echo "scan_shift_faults: FAIL the bench passed the $$name netlist"; exit 1; \
 	    fi; \
@@ -183,6 +220,55 @@ slvt-share-faults: tests/cases/slvt_heavy.v tests/cases/slvt_garbled.v
 	done; \
 	echo "slvt_share_faults: PASS fails on$${results%,}"
 
+# Spare cells against the level's settings: groups, lattice, reach and
+# wiring, with the list of every spare for the hand-off views
+SPARE_CHECK := tests/check_spares.tcl tests/layout_regions.tcl flow/config.tcl flow/levels/$(LEVEL).tcl
+SPARE_LIST ?= $(OWN_DIR)/spare_cells.txt
+
+spare-check: $(CHECK_LAYOUT_DEF) $(SPARE_CHECK)
+	@mkdir -p $(OWN_DIR)
+	@started=$$(date +%s); \
+	CHECK_DEF=$(CHECK_LAYOUT_DEF) SPARE_LIST=$(SPARE_LIST) $(PNR) -log $(OWN_DIR)/check_spares.log \
+	    tests/check_spares.tcl > /dev/null; status=$$?; \
+	seconds=$$(( $$(date +%s) - started )); \
+	grep -h "^PASS\|^FAIL\|^spares_by_\|^check_spares:" $(OWN_DIR)/check_spares.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^check_spares: PASS" $(OWN_DIR)/check_spares.log; then \
+	    echo "spare_check: FAIL see $(OWN_DIR)/check_spares.log ($$seconds s)"; exit 1; \
+	fi; \
+	echo "spare_check: PASS $$(sed -n 's/^check_spares: PASS //p' $(OWN_DIR)/check_spares.log)," \
+	    "$(notdir $(CHECK_LAYOUT_DEF)) ($$seconds s)"
+
+# The spare check on copies of the layout with every spare taken out, one
+# group short of a gate, and a spare gate and flop wired wrongly; and the
+# floorplan check on one with a spare flop stitched into chain 3 and a design
+# flop on no chain
+SPARE_FAULTS := removed:spare_regions incomplete:spare_groups wiring:spare_ties
+SPARE_FAULT_DIR := $(OWN_DIR)/faults/spares
+
+spare-check-faults: $(CHECK_LAYOUT_DEF) $(SPARE_CHECK) tests/cases/spare_faults.tcl tests/check_floorplan.tcl
+	@mkdir -p $(SPARE_FAULT_DIR)
+	@started=$$(date +%s); results=""; \
+	for fault in $(SPARE_FAULTS) scan:scan_coverage; do \
+	    name=$${fault%:*}; check=$${fault#*:}; \
+	    SPARE_FAULT=$$name CHECK_DEF=$(CHECK_LAYOUT_DEF) SCAN_CHAINS=$(SCAN_CHAINS) CASE_DEF=$(SPARE_FAULT_DIR)/$$name.def \
+	        $(PNR) -log $(SPARE_FAULT_DIR)/$${name}_case.log tests/cases/spare_faults.tcl > /dev/null \
+	        || { tail -5 $(SPARE_FAULT_DIR)/$${name}_case.log; echo "spare_check_faults: FAIL no $$name case"; exit 1; }; \
+	    log=$(SPARE_FAULT_DIR)/check_$$name.log; \
+	    if [ $$name = scan ]; then \
+	        CHECK_DEF=$(SPARE_FAULT_DIR)/$$name.def $(PNR) -log $$log tests/check_floorplan.tcl > /dev/null; \
+	    else \
+	        CHECK_DEF=$(SPARE_FAULT_DIR)/$$name.def SPARE_LIST=$(SPARE_FAULT_DIR)/$$name.txt $(PNR) -log $$log \
+	            tests/check_spares.tcl > /dev/null; \
+	    fi && { echo "spare_check_faults: FAIL the $$name layout passed"; exit 1; }; \
+	    grep -h "^FAIL\|^check_spares:\|^check_floorplan:" $$log | sed "s/^/$$name: /"; \
+	    grep -q "^FAIL $$check:" $$log || { echo "spare_check_faults: FAIL $$name gave no $$check failure"; exit 1; }; \
+	    results="$$results $$name ($$(grep -c "^FAIL" $$log) failed),"; \
+	done; \
+	grep -q "^FAIL scan_chain_3: spare flop" $(SPARE_FAULT_DIR)/check_scan.log \
+	    || { echo "spare_check_faults: FAIL the floorplan check did not find the spare flop on chain 3"; exit 1; }; \
+	seconds=$$(( $$(date +%s) - started )); \
+	echo "spare_check_faults: PASS fails on$${results%,} ($$seconds s)"
+
 # The runner: one line per check, kept in build/own-checks for the run records.
 # Every input is made here first, so that the checks' own runs of make find
 # the layout built and can go side by side with the rest of a parallel build.
@@ -202,8 +288,13 @@ own_checks_run = failed=0; \
     cat $(2); \
     exit $$failed
 
+# A level whose settings make spare cells sets SPARES := 1, which adds the
+# spare check and the scan cases with spares
+OWN_CHECKS := scan-shift fourstate slvt-share $(if $(SPARES),spare-check)
+OWN_CHECKS_FAULTS := scan-shift-faults fourstate-faults slvt-share-faults $(if $(SPARES),spare-check-faults)
+
 own-checks: $(OWN_INPUTS)
-	@$(call own_checks_run,scan-shift fourstate slvt-share,$(OWN_DIR)/summary.txt)
+	@$(call own_checks_run,$(OWN_CHECKS),$(OWN_DIR)/summary.txt)
 
 own-checks-faults: $(OWN_INPUTS)
-	@$(call own_checks_run,scan-shift-faults fourstate-faults slvt-share-faults,$(OWN_DIR)/summary_faults.txt)
+	@$(call own_checks_run,$(OWN_CHECKS_FAULTS),$(OWN_DIR)/summary_faults.txt)
