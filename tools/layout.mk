@@ -497,16 +497,18 @@ endif
 closing-report: $(CLOSING_REPORTS)
 	@for report in $^; do echo "$$report"; cat $$report; done
 
-# The functional ECO's new cells on the routed layout, highlighted
+# Every change of a functional ECO level marked on the whole die, with an
+# inset of the changed area. The rule names neither layout nor change list as
+# a prerequisite, so that asking for a picture never starts a layout build,
+# and it draws again on every call.
 .PHONY: eco-picture
 
-ECO_PICTURE := $(BUILD)/$(LEVEL)_eco_cells.png
+ECO_PICTURE := $(BUILD)/$(LEVEL)_eco.png
 
-eco-picture: $(ECO_PICTURE)
-
-$(ECO_PICTURE): $(call sum,$(FINAL_DEF) flow/eco_picture.tcl)
+eco-picture:
+	@test -n "$(ECO_LEVEL)" || { echo "eco_picture: FAIL LEVEL=$(LEVEL) is not one of $(ECO_LEVELS)"; exit 1; }
 	@mkdir -p $(BUILD)/logs
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ PICTURE_CELLS='$(ECO_PREFIX)*' QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -no_init -no_splash -threads $(THREADS) -exit flow/eco_picture.tcl > $(BUILD)/logs/eco_picture.log 2>&1 \
-	    || { tail -5 $(BUILD)/logs/eco_picture.log; exit 1; }
-	@grep -h "^picture:" $(BUILD)/logs/eco_picture.log
+	$(KLAYOUT_PYTHON) flow/eco_picture.py --level $(LEVEL) --start $(ECO_START_$(LEVEL)) --before $(ECO_BEFORE) \
+	    --after $(ECO_AFTER) --changes $(ECO_CHANGES) $(addprefix --lef ,$(ECO_LEFS)) --out $(ECO_PICTURE) \
+	    > $(BUILD)/logs/eco_picture.log 2>&1 || { cat $(BUILD)/logs/eco_picture.log; exit 1; }
+	@cat $(BUILD)/logs/eco_picture.log
