@@ -20,7 +20,8 @@ proc inputs_of {inst} {
 }
 
 # A reset synchronizer's output mux: forward from its second stage through
-# buffers and inverters to the first gate with several inputs
+# buffers and inverters to the first gate with several inputs. Registers on
+# the way are scan chain loads and are passed over.
 proc sync_mux {synchronizer} {
   foreach inst [$::block getInsts] {
     if {[string match "$synchronizer.second_stage*" [$inst getName]]} {
@@ -33,11 +34,16 @@ proc sync_mux {synchronizer} {
         set net [$iterm getNet]
       }
     }
+    set next NULL
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set cell [$iterm getInst]
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+        set next [$iterm getInst]
       }
     }
+    if {$next eq "NULL"} {
+      error "no gate after [$cell getName] on the way from $synchronizer"
+    }
+    set cell $next
     if {[llength [inputs_of $cell]] > 1} {
       return $cell
     }
