@@ -48,6 +48,7 @@ SYNTH_NETLIST := $(ECO_NETLIST)
 OWN_RTL = $(ECO_RTL_FILES)
 OWN_MODEL := build/eco/src/tb/cso_model_pkg.sv
 OWN_DIR := build/own-checks-$(LEVEL)
+SPARES := 1
 endif
 # The RTL's default, so that netlist, bench and equivalence agree unless make says otherwise
 SUM_ENGINES ?= $(shell sed -n 's/.*parameter int SUM_ENGINES = \([0-9]\).*/\1/p' rtl/cso.sv)
@@ -211,18 +212,21 @@ $(BUILD)/signoff-early-revb/pass: $(call sum,$(PLACED_DEF) $(REVB_SDC) constrain
 	$(SIGNOFF_RUN_REVB) --early $(PLACED_DEF) --out $(@D)
 	touch $@
 
-# Each ECO level's constraints on revision A's placed layout, with the
-# patched sources and their synthesis
+# The constraints of each level on the patched synthesis (both ECO levels
+# and revision C) on revision A's placed layout
+ECO_SDC_$(REVC) := constraints/$(TOP)_revb_func.sdc
+
 define early_eco
 $(BUILD)/signoff-early-$(1)/pass: $$(call sum,$$(PLACED_DEF) $$(ECO_SDC_$(1)) constraints/$$(TOP)_shift.sdc \
-                                    signoff/$(1).toml signoff/$(1).limits.toml signoff/$(1).frozen.toml signoff/pending) \
+                                    signoff/$(1).toml signoff/$(1).limits.toml $$(wildcard signoff/$(1).frozen.toml) \
+                                    signoff/pending) \
                                   $$(ECO_NETLIST)
 	$$(SIGNOFF) run signoff/$(1).toml -j $$(THREADS) --early $$(PLACED_DEF) --out $$(@D)
 	touch $$@
 endef
-$(foreach level,$(ECO_LEVELS),$(eval $(call early_eco,$(level))))
+$(foreach level,$(ECO_LEVELS) $(REVC),$(eval $(call early_eco,$(level))))
 
-early-eco: $(foreach level,$(ECO_LEVELS),$(BUILD)/signoff-early-$(level)/pass)
+early-eco: $(foreach level,$(ECO_LEVELS) $(REVC),$(BUILD)/signoff-early-$(level)/pass)
 
 # The patched sources in CI: the patch applies, the patched bench passes on
 # the patched RTL, the patched RTL synthesizes, and each ECO level's
@@ -253,44 +257,80 @@ rtl-checks-faults:
 	@sh tests/cases/rtl_check_faults.sh
 
 # Full sign-off of every level, from its routed layout, with its figures
-# added to runs/signoff.csv. Both revisions are built first, since the ECO
-# levels start from them, and then the levels' sign-off runs go side by side,
-# SIGNOFF_JOBS at a time, which is what the machine's memory allows. Our own
-# checks run even when the command fails, so that every run records them.
+# added to runs/signoff.csv. One layout is built at a time, in an order that
+# starts the sign-off runs as early as the start levels allow, and the runs
+# go in two lanes beside the builds, the fresh layouts first. Two runs and a
+# build are what the machine's memory allows. A run records its verdict and
+# exits with success, so that a failing level never holds back its lane; the
+# summary fails at the end. Our own checks run even when the command fails.
 REVB_OWN = OWN_DIR=build/own-checks-revb CHECK_DEF_DIR=$(REVB_BUILD) CHECK_LAYOUT_DEF=$(REVB_FINAL_DEF) \
            FOURSTATE_GATES=6_final
 SIGNOFF_JOBS ?= 2
-SIGNOFF_LEVELS := $(TOP) $(TOP)_revb $(TOP)_compact $(ECO_LEVELS)
+SIGNOFF_LEVELS := $(TOP) $(TOP)_revb $(REVC) $(TOP)_compact $(ECO_LEVELS)
+SIGNOFF_STATUS := build/signoff-status
 
-.PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix release-run-,$(SIGNOFF_LEVELS)) signoff-eco release-eco
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix release-run-,$(SIGNOFF_LEVELS)) \
+        $(addprefix build-,$(SIGNOFF_LEVELS)) signoff-eco release-eco build-all
 
-# The patched sources and their synthesis are made once here, before the ECO
+# Builds, one after the other
+build-$(TOP): $(FINAL_DEF) $(FINAL_GDS)
+build-$(TOP)_revb: $(REVB_FINAL_DEF) $(REVB_FINAL_GDS) | build-$(TOP)
+build-$(REVC): | build-$(TOP)_revb
+	$(MAKE) --no-print-directory LEVEL=$(REVC) gds
+build-$(TOP)_compact: | build-$(REVC)
+	$(COMPACT_MAKE) gds
+build-$(TOP)_reva1: | build-$(TOP)_compact
+	$(MAKE) --no-print-directory LEVEL=$(TOP)_reva1 gds
+build-$(TOP)_revb1: | build-$(TOP)_reva1
+	$(MAKE) --no-print-directory LEVEL=$(TOP)_revb1 gds
+build-all: $(addprefix build-,$(SIGNOFF_LEVELS))
+
+# Two lanes of runs, each run after its own level's build and after the run
+# ahead of it in its lane
+$(foreach level,$(SIGNOFF_LEVELS),$(eval signoff-run-$(level): build-$(level)))
+signoff-run-$(REVC): | signoff-run-$(TOP)
+signoff-run-$(TOP)_reva1: | signoff-run-$(REVC)
+signoff-run-$(TOP)_compact: | signoff-run-$(TOP)_revb
+signoff-run-$(TOP)_revb1: | signoff-run-$(TOP)_compact
+
+# The patched sources and their synthesis are made once here, before the
 # levels' runs start side by side and read them.
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS) $(ECO_NETLIST)
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+signoff: $(ECO_NETLIST)
+	@rm -rf $(SIGNOFF_STATUS)
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -j $(shell expr $(SIGNOFF_JOBS) + 1) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+	@cat $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_LEVELS))
+	@! grep -q FAIL $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_LEVELS))
 
 # The two ECO levels alone, once both revisions are built
 signoff-eco: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS) $(ECO_NETLIST)
+	@mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(ECO_LEVELS))
+	@cat $(addprefix $(SIGNOFF_STATUS)/,$(ECO_LEVELS))
+	@! grep -q FAIL $(addprefix $(SIGNOFF_STATUS)/,$(ECO_LEVELS))
+
+# $(1) level, $(2) commands
+signoff_verdict = started=$$(date +%s); status=0; $(2); \
+    verdict=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
+    mkdir -p $(SIGNOFF_STATUS); \
+    echo "$(1): $$verdict ($$(( ($$(date +%s) - started) / 60 )) min)" > $(SIGNOFF_STATUS)/$(1)
 
 signoff-run-$(TOP):
-	status=0; \
+	@$(call signoff_verdict,$(TOP), \
 	$(SIGNOFF_RUN) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT_DEF=$(FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory own-checks-faults CHECK_LAYOUT_DEF=$(FINAL_DEF) || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory own-checks-faults CHECK_LAYOUT_DEF=$(FINAL_DEF) || status=1)
 
 signoff-run-$(TOP)_revb:
-	status=0; \
+	@$(call signoff_verdict,$(TOP)_revb, \
 	$(SIGNOFF_RUN_REVB) --record || status=1; \
-	$(MAKE) --no-print-directory own-checks-revb || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory own-checks-revb || status=1)
 
 signoff-run-$(TOP)_compact:
-	$(COMPACT_MAKE) signoff-level
+	@$(call signoff_verdict,$(TOP)_compact,$(COMPACT_MAKE) signoff-level || status=1)
 
-$(addprefix signoff-run-,$(ECO_LEVELS)): signoff-run-%:
-	$(MAKE) --no-print-directory LEVEL=$* signoff-level
+$(addprefix signoff-run-,$(REVC) $(ECO_LEVELS)): signoff-run-%:
+	@$(call signoff_verdict,$*,$(MAKE) --no-print-directory LEVEL=$* signoff-level || status=1)
 
 # One level alone: the whole sign-off with its record, and our own checks on
 # its routed netlist, with utilization and aspect judged on its placed layout.
@@ -311,7 +351,8 @@ signoff-level: $(FINAL_DEF) $(FINAL_GDS)
 
 # The release bars on every level, once make signoff has recorded their
 # figures in runs/signoff.csv
-release: $(FINAL_DEF) $(FINAL_GDS) $(REVB_FINAL_DEF) $(REVB_FINAL_GDS) $(ECO_NETLIST)
+release: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory build-all
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix release-run-,$(SIGNOFF_LEVELS))
 
 # The release bars on the two ECO levels alone
@@ -324,7 +365,7 @@ release-run-$(TOP):
 release-run-$(TOP)_revb:
 	$(SIGNOFF_RUN_REVB) --release --out build/signoff-release/$(TOP)_revb
 
-$(addprefix release-run-,$(TOP)_compact $(ECO_LEVELS)): release-run-%:
+$(addprefix release-run-,$(TOP)_compact $(REVC) $(ECO_LEVELS)): release-run-%:
 	$(MAKE) --no-print-directory LEVEL=$* release-level
 
 release-level: $(FINAL_DEF) $(FINAL_GDS)
