@@ -90,7 +90,7 @@ low.
      - out
      - tx
      - Packets dropped because they were longer than the largest packet
-       (9,600 bytes in revisions A and B, 9,216 bytes in A1 and B1),
+       (9,600 bytes in revisions A and B, 9,216 bytes in A1, B1 and C),
        modulo 65,536
    * - ``rx_clk``
      - in
@@ -207,6 +207,11 @@ integration notes give the pin order and layers.
 The ``rx_out_*`` exits keep their order in revision B (``rx_out_data[0]``
 westmost, ``rx_out_sideband[47]`` eastmost). In scan shift every port has
 3 ns on each side in both revisions.
+
+Revision C, the layout for the chip's next full-mask tape-out, has revision
+B's pins, order and budgets in revision A's outline, so a top built for
+revision B takes it without change at the ports. Revisions A1 and B1 keep
+the pins and budgets of A and B.
 
 Tx in
 -----
@@ -418,12 +423,12 @@ the full rate, so the DMA engine is never stalled by it.
    * - A and B, and the compact derivative
      - 9,600 bytes
      - 1,200
-   * - A1 and B1 (functional ECO)
+   * - A1 and B1 (functional ECO), and C
      - 9,216 bytes
      - 1,152
 
 A packet of 9,217 bytes already takes 1,153 segments, so 9,217, 9,223 and
-9,224 bytes are dropped alike in A1 and B1, and a packet of 9,216 bytes
+9,224 bytes are dropped alike in A1, B1 and C, and a packet of 9,216 bytes
 passes whatever segment of its last beat it ends in.
 
 Tx out

@@ -124,6 +124,7 @@ foreach vt {L R SL} {
 }
 set decap_cells {}
 set decap_share 0.5
+set decap_padding 1
 
 # Scan
 set scan_twins {DFFHQNx SDFHx}

@@ -21,10 +21,11 @@ proc inputs_of {inst} {
 
 # A reset synchronizer's output mux: forward from its second stage through
 # buffers and inverters to the first gate with several inputs. Registers on
-# the way are scan chain loads and are passed over.
+# the way are scan chain loads and are passed over, and so are tie cells
+# that synthesis named after the stage.
 proc sync_mux {synchronizer} {
   foreach inst [$::block getInsts] {
-    if {[string match "$synchronizer.second_stage*" [$inst getName]]} {
+    if {[string match "$synchronizer.second_stage*" [$inst getName]] && [[$inst getMaster] isSequential]} {
       set cell $inst
     }
   }

@@ -35,6 +35,8 @@ detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/5_global_congestion.rpt
 
+write_db $results/5_1_global.odb
+
 estimate_parasitics -global_routing
 set stage 5_global
 source $flow_dir/report.tcl
@@ -54,6 +56,8 @@ if {$setup_slack < -$route_entry_miss || $hold_slack < -$route_entry_miss} {
 # Decap goes into the rows' gaps before the wires, where the grid's drop
 # ranks them, so the densest switching gets it first. Each cell is weighted
 # by its width in sites, and the level's share of the free sites is filled.
+# Decap carries metal 1 inside, so it keeps a padding of free sites from
+# every cell, which the router needs there to reach the pins.
 if {[llength $decap_cells] > 0} {
   set free_sites 0
   foreach row [$block getRows] {
@@ -67,7 +71,9 @@ if {[llength $decap_cells] > 0} {
     }
   }
   analyze_power_grid -net $power_net -corner slow
+  set_placement_padding -global -left $decap_padding -right $decap_padding
   insert_decap -target_cap [expr {$decap_share * $free_sites}] -cells $decap_cells
+  set_placement_padding -global -left 0 -right 0
   global_connect
   puts "route: decap for [format %.0f [expr {$decap_share * $free_sites}]] of $free_sites free sites"
 }

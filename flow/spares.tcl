@@ -92,12 +92,17 @@ foreach mterm [[[$block getDataBase] findMaster $spare_tie] getMTerms] {
   }
 }
 
+# A group's cells start on a small grid around its point, four to a row and
+# two rows apart, so that the tie's net doesn't crowd one spot of the rows.
 proc spare_cell {master_name name x y} {
   set master [[$::block getDataBase] findMaster $master_name]
   if {$master eq "NULL"} {
     error "no cell $master_name for the spares"
   }
   set inst [odb::dbInst_create $::block $master $name]
+  set x [expr {$x + ($::spare_slot % 4 - 1.5) * 1.5}]
+  set y [expr {$y + ($::spare_slot / 4 - 1.5) * 0.54}]
+  incr ::spare_slot
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   return $inst
@@ -107,6 +112,7 @@ proc spare_cell {master_name name x y} {
 # tree's root net and stays free of dont_touch, since the tree builder stops
 # on a dont_touch flop.
 proc spare_group_at {prefix x y clock_net with_gates flops} {
+  set ::spare_slot 0
   set tie [spare_cell $::spare_tie ${prefix}_tie $x $y]
   set tie_net [odb::dbNet_create $::block ${prefix}_tie]
   [$tie findITerm $::tie_output] connect $tie_net
@@ -172,13 +178,14 @@ foreach region $regions {
   puts "spares: $name [format {%.1f %.1f %.1f %.1f} $left $bottom $right $top], $groups groups"
 }
 
-# Rx flops beside each passthrough fence, on the side away from the die edge
+# Rx flops beside each passthrough fence: under the north one, and west of
+# the south one, since the lattice steps east around it
 foreach fence $fences {
   lassign $fence name left bottom right top
   if {$top >= $core_top - 0.5} {
     set point [list [expr {($left + $right) / 2.0}] [expr {$bottom - 2.0}]]
   } else {
-    set point [list [expr {$right + 2.0}] [expr {($bottom + $top) / 2.0}]]
+    set point [list [expr {$left - 2.0}] [expr {($bottom + $top) / 2.0}]]
   }
   incr spare_cells [spare_group_at spare_${name}_rx {*}$point $rx_clock_net 0 $spare_rx_flops]
 }

@@ -16,9 +16,15 @@ set place_setup_margin 20
 set cts_setup_margin 20
 set route_setup_margin 20
 
+# The Rx reset runs 230 um from its west pin to the eastern exits, and
+# repair at its default price left it 29 ps short at global route
+set repair_area_per_period 20
+
 # Sign-off reads hold 4 to 5.5 ps under the flow, and a chip's flat timing
-# a few ps under that again
-set hold_margin 10
+# a few ps under that again. The tree's repair keeps revision A's margin,
+# since a wider one there put 2,000 more hold cells round the south fence,
+# and routing repairs to the full margin on global routes.
+set hold_margin 5
 set route_hold_margin 16
 
 # Spare groups at most 30 um apart, and two Rx flops beside each fence
@@ -32,7 +38,9 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_pitch 30.0
 set spare_rx_flops 2
 
-# Decap by width in sites, in half of the rows' free sites
+# Decap by width in sites, in half of the rows' free sites, a site clear of
+# every cell
+set decap_padding 1
 set decap_cells {
   DECAPx10_ASAP7_75t_R 22 DECAPx6_ASAP7_75t_R 14 DECAPx4_ASAP7_75t_R 10
   DECAPx2_ASAP7_75t_R 6 DECAPx1_ASAP7_75t_R 4
