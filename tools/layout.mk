@@ -258,9 +258,25 @@ $(BUILD)/handoff/eco_changes.txt: $(BUILD)/eco_changes.txt
 	cp $< $@
 endif
 
+# A level with spares hands over their list, and the decap count by cell
+ifneq ($(SPARES),)
+HANDOFF_VIEWS += $(BUILD)/handoff/spare_cells.txt $(BUILD)/handoff/decap_cells.txt
+
+$(BUILD)/handoff/spare_cells.txt: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory -s spare-check CHECK_LAYOUT_DEF=$(FINAL_DEF) SPARE_LIST=$@
+
+$(BUILD)/handoff/decap_cells.txt: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	      inside && $$1 == "-" && $$3 ~ /^DECAP/ { count[$$3]++; total++ } \
+	      END { if (!total) { print "no decap cells in $<" > "/dev/stderr"; exit 1 } \
+	            for (cell in count) print cell, count[cell]; print "total", total }' $< | sort > $@
+endif
+
 handoff: $(HANDOFF_VIEWS)
 ifeq ($(LEVEL),$(TOP))
-	@for level in $(TOP)_compact $(ECO_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level handoff || exit 1; done
+	@for level in $(TOP)_compact $(ECO_LEVELS) $(REVC); do $(MAKE) --no-print-directory LEVEL=$$level handoff || exit 1; done
 endif
 
 $(REVB_BUILD)/handoff/eco_changes.txt: $(REVB_BUILD)/eco_changes.txt
@@ -331,7 +347,7 @@ handoff-check: $(HANDOFF_VIEWS) $(call handoff_check_figures,$(BUILD)) $(call ha
 	@status=0; \
 	$(call handoff_check_run,$(BUILD),Revision A) \
 	$(call handoff_check_run,$(REVB_BUILD),Revision B) \
-	for level in $(TOP)_compact $(ECO_LEVELS); do \
+	for level in $(TOP)_compact $(ECO_LEVELS) $(REVC); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level handoff-check || status=1; \
 	done; \
 	exit $$status
