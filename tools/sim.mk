@@ -12,6 +12,7 @@ SIM_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 endif
 SIM_MODELS := $(wildcard tb/models/*.v)
 SIM_BENCH  ?= tb/cso_model_pkg.sv tb/cso_tb.sv tb/cso_rtl_checks.sv
+SIM_TOP_RTL ?= rtl/cso.sv
 
 POPPY_FLAGS := --timescale 1ns/1ps --build-threads $(SIM_THREADS) --threads 1 --top cso_tb
 
@@ -19,20 +20,25 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module cso_tb -j 
 	--x-initial unique --x-assign unique \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT
 
-# One run per test, each logged in the folder $(1), a line of verdict and
-# figures each. The bench ends every run with BENCH PASS or BENCH FAIL.
+# One run per entry of SIM_TESTS, each logged in the folder $(1), a line of
+# verdict and figures each. An entry TEST:N runs the test at seed N instead
+# of its own. The bench ends every run with BENCH PASS or BENCH FAIL.
 define sim_runs
 	@mkdir -p $(1)
 	@failed=0; \
-	for test in $(SIM_TESTS); do \
-	  $(2) +test=$$test $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) > $(1)/$$test.log 2>&1; \
-	  if grep -q '^BENCH PASS' $(1)/$$test.log && ! grep -q 'BENCH FAIL' $(1)/$$test.log; then \
+	for run in $(SIM_TESTS); do \
+	  test=$${run%%:*}; \
+	  seed=$${run#$$test}; \
+	  seed=$${seed#:}; \
+	  log=$(1)/$$test$${seed:+_seed$$seed}.log; \
+	  $(2) +test=$$test $${seed:++seed=$$seed} $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    verdict=pass; \
 	  else \
 	    verdict=FAIL; \
 	    failed=1; \
 	  fi; \
-	  echo "$$test: $$verdict $$(grep -h '^FIGURE' $(1)/$$test.log | cut -d' ' -f2- | tr '\n' ' ')$$(grep -h -m1 -o 'BENCH FAIL.*' $(1)/$$test.log | cut -c12-)"; \
+	  echo "$$run: $$verdict $$(grep -h '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' ')$$(grep -h -m1 -o 'BENCH FAIL.*' $$log | cut -c12-)"; \
 	done; \
 	exit $$failed
 endef
@@ -57,10 +63,17 @@ sim-engines:
 	for engines in $(SIM_ENGINES); do \
 	  folder=$(SIM_DIR)/engines_$$engines; \
 	  mkdir -p $$folder; \
-	  sed 's/\(parameter int SUM_ENGINES *= *\)[0-9][0-9]*/\1'$$engines'/' rtl/cso.sv > $$folder/cso.sv; \
-	  grep -q "parameter int SUM_ENGINES *= *$$engines\b" $$folder/cso.sv || { echo "SUM_ENGINES not found in rtl/cso.sv"; exit 1; }; \
+	  sed 's/\(parameter int SUM_ENGINES *= *\)[0-9][0-9]*/\1'$$engines'/' $(SIM_TOP_RTL) > $$folder/cso.sv; \
+	  grep -q "parameter int SUM_ENGINES *= *$$engines\b" $$folder/cso.sv || { echo "SUM_ENGINES not found in $(SIM_TOP_RTL)"; exit 1; }; \
 	  echo "SUM_ENGINES $$engines"; \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_DIR=$$folder \
-	    SIM_RTL="$(filter-out rtl/cso.sv,$(SIM_RTL)) $$folder/cso.sv" || failed=1; \
+	  started=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim SIM_DIR=$$folder \
+	      SIM_RTL="$(filter-out $(SIM_TOP_RTL),$(SIM_RTL)) $$folder/cso.sv"; then \
+	    verdict=pass; \
+	  else \
+	    verdict=FAIL; \
+	    failed=1; \
+	  fi; \
+	  echo "SUM_ENGINES $$engines: $$verdict ($$(( $$(date +%s) - started )) s)"; \
 	done; \
 	exit $$failed
