@@ -17,7 +17,7 @@ def patched(path):
 design["files"] = [patched(path) for path in design["files"]]
 design["bench"]["files"] = [patched(path) for path in design["bench"]["files"]]
 design["model"] = patched(design["model"])
-design["bench"]["plusargs"].append("+test=largest_packet")
+design["bench"]["plusargs"] += ["+test=largest_packet", "+test=largest_backpressure", "+test=largest_tx_reset"]
 with open(out, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")

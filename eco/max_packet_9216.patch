@@ -83,7 +83,15 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
    endfunction
  
    // 42 to 56 bytes: six or seven segments
-@@ -794,6 +811,25 @@
+@@ -678,6 +695,7 @@
+   realtime  window_start_time = 0;
+   realtime  window_end_time = 0;
+   longint   stalled_offers = 0;
++  longint   oversize_stalls = 0;
+ 
+   int       packets_in = 0;
+   int       packets_changed = 0;
+@@ -794,6 +812,25 @@
  
    expected_packet expected [$];
  
@@ -109,7 +117,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
    function automatic string show_bytes(byte_queue_t data);
      string text;
      text = "";
-@@ -835,6 +871,9 @@
+@@ -835,6 +872,9 @@
      drop_before = model.drop_count;
  
      if (model.take(p.data, p.descriptor, result)) begin
@@ -119,7 +127,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
        if (model.bad_count == bad_before) begin
          problem = receiver_check(result, p.descriptor, profile);
          if (problem != "")
-@@ -851,8 +890,24 @@
+@@ -851,8 +891,24 @@
        e.in_cycle = cycle;
        e.bad = (model.bad_count != bad_before);
        e.drops_before = model.drop_count;
@@ -144,7 +152,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
  
      // A packet built before a Tx reset was meant for the old table
      if (p.built_epoch != epoch)
-@@ -864,6 +919,33 @@
+@@ -864,6 +920,33 @@
        fail($sformatf("bench: packet %0d was meant to be dropped", p.id));
    endfunction
  
@@ -178,7 +186,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
    function automatic void beat_taken(beat_t b);
      beats_taken++;
      if (b.end_count == 2)
-@@ -872,6 +954,9 @@
+@@ -872,6 +955,9 @@
        window_beats++;
      for (int i = 0; i < b.start_count; i++)
        in_flight[b.starts[i]].epoch = epoch;
@@ -188,7 +196,16 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
      note_shared_configs(b);
      for (int i = 0; i < b.end_count; i++) begin
        packet_ended(in_flight[b.ends[i]]);
-@@ -975,6 +1060,7 @@
+@@ -903,6 +989,8 @@
+         offer_shown = 1'b0;
+       end else if (tx_in_valid === 1'b1) begin
+         stalled_offers++;
++        if (offer.continues && in_flight[offer.packet_ids[0]].data.size() > MAX_PACKET_BYTES)
++          oversize_stalls++;
+       end
+ 
+       if (!offer_built && build_beat(offer)) begin
+@@ -975,6 +1063,7 @@
    int             packets_out = 0;
    int             beats_out = 0;
    int             packets_cut_out = 0;
@@ -196,7 +213,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
    int             max_latency = 0;
    int             max_own_latency = 0;
    longint         last_out_cycle = -1000;
-@@ -984,12 +1070,14 @@
+@@ -984,12 +1073,14 @@
    typedef struct {
      longint      at;
      int unsigned drops;
@@ -211,7 +228,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
  
    bit             held = 0;
    bit             held_open = 0;
-@@ -1038,6 +1126,32 @@
+@@ -1038,6 +1129,32 @@
                         i, tx_out_data[8*i +: 8], held_data[8*i +: 8]));
    endfunction
  
@@ -244,7 +261,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
    function automatic void take_output_beat();
      int   packets;
      bit   any;
-@@ -1051,12 +1165,13 @@
+@@ -1051,12 +1168,13 @@
        if (tx_out_sop[s]) begin
          if (receiving != null)
            fail($sformatf("Tx out: sop in segment %0d while packet %0d is open", s, receiving.id));
@@ -259,7 +276,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
          if (s != receiving.start_seg)
            fail($sformatf("Tx out: packet %0d starts in segment %0d, came in at segment %0d",
                           receiving.id, s, receiving.start_seg));
-@@ -1095,6 +1210,8 @@
+@@ -1095,6 +1213,8 @@
        receive_offset += count;
        if (tx_out_eop[s]) begin
          packets_out++;
@@ -268,7 +285,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
          last_out_cycle = cycle;
          if (receiving.bad)
            bad_leaving.push_back(cycle);
-@@ -1120,7 +1237,11 @@
+@@ -1120,7 +1240,11 @@
        end else if (tx_out_ready && (expected.size() > 0 || receiving != null)) begin
          ready_cycles_without_output++;
          if (ready_cycles_without_output > 2000)
@@ -281,7 +298,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
        end
        held = tx_out_valid && !tx_out_ready;
        held_open = (receiving != null);
-@@ -1152,7 +1273,8 @@
+@@ -1152,7 +1276,8 @@
    // the packet after it. Differences are taken modulo 65,536 like the counts.
    localparam int COUNT_SLACK = 4;
  
@@ -291,7 +308,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
      logic [15:0] ahead;
      logic [15:0] room;
      if ($isunknown(seen))
-@@ -1160,7 +1282,8 @@
+@@ -1160,7 +1285,8 @@
      ahead = seen - due[15:0];
      room = taken[15:0] - due[15:0];
      if (ahead > room)
@@ -301,7 +318,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
    endfunction
  
    always @(posedge tx_clk) begin
-@@ -1171,10 +1294,15 @@
+@@ -1171,10 +1297,15 @@
        end
        while (drops_leaving.size() > 0 && drops_leaving[0].at + COUNT_SLACK <= cycle) begin
          drops_due = drops_leaving[0].drops;
@@ -319,7 +336,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
      end
    end
  
-@@ -1250,6 +1378,10 @@
+@@ -1250,6 +1381,10 @@
        bench_table[i] = 8'h00;
      next_victim = 1;
      expected.delete();
@@ -330,7 +347,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
      if (receiving != null) begin
        packets_cut_out++;
        receiving = null;
-@@ -1260,6 +1392,7 @@
+@@ -1260,6 +1395,7 @@
      drops_leaving.delete();
      bad_due = 0;
      drops_due = 0;
@@ -338,7 +355,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
      tx_rst_n = 1'b0;
      #0.005;
      if (checks_on && (tx_in_ready !== 1'b0 || tx_out_valid !== 1'b0 || tx_out_abort !== 1'b1))
-@@ -1319,7 +1452,8 @@
+@@ -1319,7 +1455,8 @@
      if (tx_out_bad_count !== model.bad_count[15:0])
        fail($sformatf("tx_out_bad_count is %0d, expected %0d", tx_out_bad_count, model.bad_count[15:0]));
      if (tx_out_drop_count !== model.drop_count[15:0])
@@ -348,7 +365,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
    endtask
  
    task automatic finish();
-@@ -1404,7 +1538,7 @@
+@@ -1404,7 +1541,7 @@
      // Isolated, every size up to 136 bytes and a few long ones
      for (int size = 1; size <= 136; size++)
        sizes.push_back(size);
@@ -357,7 +374,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
      n = 0;
      previous_beats = 1;
      foreach (sizes[i]) begin
-@@ -1643,7 +1777,7 @@
+@@ -1643,7 +1780,7 @@
      ready_percent = 50;
      feed_mixed(300, 600, 10, 5, 15, 30);
      ready_percent = 85;
@@ -366,7 +383,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
      finish();
    endtask
  
-@@ -1867,7 +2001,7 @@
+@@ -1867,7 +2004,7 @@
        end
  
        // Just long enough, and too long
@@ -375,7 +392,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
        foreach (sizes[i]) begin
          while (send_queue.size() >= 4)
            @(posedge tx_clk);
-@@ -1884,11 +2018,11 @@
+@@ -1884,11 +2021,11 @@
      for (int align = 0; align < 8; align++) begin
        while (send_queue.size() >= 4)
          @(posedge tx_clk);
@@ -389,7 +406,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
        p.expect_drop = 1'b1;
        p.start_at = align;
        send(p);
-@@ -1929,7 +2063,7 @@
+@@ -1929,7 +2066,7 @@
      // stopped until Tx in has been held off for a while
      ready_mode = READY_LOW;
      stalled = stalled_offers;
@@ -398,7 +415,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
      shape.outer_vlans = 0;
      shape.outer_options = 0;
      send(shaped_packet(shape));
-@@ -2044,6 +2178,157 @@
+@@ -2044,6 +2181,292 @@
      finish();
    endtask
  
@@ -422,6 +439,9 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
 +    wait_for_room(4);
 +    last_seg = (start + (size + 7) / 8 - 1) % 8;
 +    room = 8 * (7 - last_seg);
++    if (shared_end && room == 0)
++      fail($sformatf("bench: a packet of %0d bytes from segment %0d fills its last beat, so none can follow it there",
++                     size, start));
 +    if (shared_start) begin
 +      previous = packet_of_size($urandom_range(8 * start, 1));
 +      previous.start_at = 0;
@@ -461,21 +481,9 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
 +      largest_sent++;
 +  endtask
 +
-+  task automatic test_largest_packet();
-+    tb_packet p;
-+    int       sizes [$];
-+    int       cut_segments [2];
-+    int       cut_at;
-+    int       last_seg;
-+    int       key;
-+
-+    latency_checked = 1'b1;
-+    in_ready_must_hold = 1'b1;
-+    start_up();
-+
-+    // The first packet over the limit is one of 9,217 bytes, right after
-+    // the packets of 9,216
-+    sizes = {9216, 9217, 9223, 9224, 9600};
++  // Each size from every start segment, ending at every segment
++  task automatic send_placements(int sizes [$]);
++    int last_seg;
 +    foreach (sizes[i]) begin
 +      for (int start = 0; start < 8; start++) begin
 +        last_seg = (start + (sizes[i] + 7) / 8 - 1) % 8;
@@ -487,6 +495,55 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
 +          send_long(sizes[i], start, 1'b0, 1'b0);
 +      end
 +    end
++  endtask
++
++  task automatic check_long_counts();
++    if (model.drop_count != drops_planned)
++      fail($sformatf("bench: the model dropped %0d packets of 9217 to 9600 bytes, %0d were sent", model.drop_count,
++                     drops_planned));
++    if (tx_out_drop_count !== drops_planned[15:0])
++      fail($sformatf("tx_out_drop_count is %0d after %0d packets of 9217 to 9600 bytes (last drop: %0s)",
++                     tx_out_drop_count, drops_planned, last_drop));
++    if (largest_out != largest_sent)
++      fail($sformatf("%0d of %0d packets of 9216 bytes came out", largest_out, largest_sent));
++    $display("%s: %0d packets of 9216 bytes out, %0d longer ones dropped and counted", test_name, largest_out,
++             tx_out_drop_count);
++  endtask
++
++  // After a Tx reset that cut the packet: its tail is dropped uncounted,
++  // the counters start again from 0, a packet of 9,216 bytes passes and
++  // one of 9,217 bytes is dropped and counted once
++  task automatic check_after_cut(tb_packet cut, string where);
++    largest_sent = 0;
++    largest_out = 0;
++    drops_planned = 0;
++    send_long(MAX_PACKET_BYTES, $urandom_range(1, 7), 1'b0, 1'b1);
++    send_long(MAX_PACKET_BYTES + 1, $urandom_range(1, 7), 1'b1, 1'b0);
++    drain();
++    if (cut.epoch == epoch)
++      fail($sformatf("bench: the Tx reset did not cut packet %0d of %0d bytes", cut.id, cut.data.size()));
++    if (tx_out_drop_count !== 16'd1 || model.drop_count != 1)
++      fail($sformatf("tx_out_drop_count is %0d, expected 1 (a packet of 9217 bytes), after a Tx reset cut a packet of %0d bytes %0s",
++                     tx_out_drop_count, cut.data.size(), where));
++    if (largest_out != 1)
++      fail($sformatf("the packet of 9216 bytes sent after a Tx reset did not come out"));
++  endtask
++
++  task automatic test_largest_packet();
++    tb_packet p;
++    int       sizes [$];
++    int       cut_segments [2];
++    int       cut_at;
++    int       key;
++
++    latency_checked = 1'b1;
++    in_ready_must_hold = 1'b1;
++    start_up();
++
++    // The first packet over the limit is one of 9,217 bytes, right after
++    // the packets of 9,216
++    sizes = {9216, 9217, 9223, 9224, 9600};
++    send_placements(sizes);
 +    drain();
 +
 +    foreach (sizes[i])
@@ -499,21 +556,10 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
 +        if (seg > 0 && !long_placements.exists(key + 20))
 +          fail($sformatf("bench: no packet of %0d bytes started in segment %0d behind another packet", sizes[i], seg));
 +      end
-+    if (model.drop_count != drops_planned)
-+      fail($sformatf("bench: the model dropped %0d packets of 9217 to 9600 bytes, %0d were sent", model.drop_count,
-+                     drops_planned));
-+    if (tx_out_drop_count !== drops_planned[15:0])
-+      fail($sformatf("tx_out_drop_count is %0d after %0d packets of 9217 to 9600 bytes (last drop: %0s)",
-+                     tx_out_drop_count, drops_planned, last_drop));
-+    if (largest_out != largest_sent)
-+      fail($sformatf("%0d of %0d packets of 9216 bytes came out", largest_out, largest_sent));
-+    $display("largest_packet: %0d packets of 9216 bytes out, %0d longer ones dropped and counted", largest_out,
-+             tx_out_drop_count);
++    check_long_counts();
 +
 +    // A Tx reset in the middle of a 9,600-byte packet, once with fewer
-+    // segments taken than the limit and once with more. The tail that
-+    // follows the release has no open packet and is dropped uncounted, and
-+    // the counters start again from 0.
++    // segments taken than the limit and once with more
 +    in_ready_must_hold = 1'b0;
 +    cut_segments = '{1120, 1168};
 +    foreach (cut_segments[c]) begin
@@ -533,20 +579,126 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
 +      tx_reset_now();
 +      wait_cycles(5);
 +      tx_release_at(0.45);
-+
-+      largest_sent = 0;
-+      largest_out = 0;
-+      drops_planned = 0;
-+      send_long(MAX_PACKET_BYTES, $urandom_range(7), 1'b0, 1'b1);
-+      send_long(MAX_PACKET_BYTES + 1, $urandom_range(1, 7), 1'b1, 1'b0);
-+      drain();
-+      if (p.epoch == epoch || packets_cut_in != c + 1)
++      check_after_cut(p, $sformatf("at %0d segments", cut_at));
++      if (packets_cut_in != c + 1)
 +        fail($sformatf("bench: the Tx reset did not cut packet %0d of 9600 bytes", p.id));
-+      if (tx_out_drop_count !== 16'd1 || model.drop_count != 1)
-+        fail($sformatf("tx_out_drop_count is %0d, expected 1 (a packet of 9217 bytes), after a Tx reset cut a packet of 9600 bytes at %0d segments",
-+                       tx_out_drop_count, cut_at));
-+      if (largest_out != 1)
-+        fail($sformatf("the packet of 9216 bytes sent after a Tx reset did not come out"));
++    end
++
++    send_minimum_frames(20);
++    finish();
++  endtask
++
++  // Oversize packets while Tx out holds off. The sizes on either side of
++  // the limit go at every placement with ready toggling, the longer ones
++  // with ready at random, and then Tx out stops until Tx in stalls inside
++  // an oversize packet.
++  task automatic test_largest_backpressure();
++    int     sizes [$];
++    longint stalls_before;
++
++    start_up();
++    drain();
++
++    ready_mode = READY_TOGGLE;
++    sizes = {9216, 9217};
++    send_placements(sizes);
++    ready_mode = READY_RANDOM;
++    ready_percent = 40;
++    sizes = {9216, 9223, 9224, 9600};
++    send_placements(sizes);
++    drain();
++    $display("largest_backpressure: Tx in held off for %0d cycles, %0d of them inside oversize packets",
++             stalled_offers, oversize_stalls);
++
++    // Two jumbo frames and the stored part of a dropped packet take 432 of
++    // the buffer's 510 beats, so the 9,600-byte packet behind them stalls
++    // before its limit and is dropped once Tx out drains
++    ready_mode = READY_LOW;
++    stalls_before = oversize_stalls;
++    fork
++      begin
++        send_long(MAX_PACKET_BYTES, 0, 1'b0, 1'b0);
++        send_long(MAX_PACKET_BYTES + 1, 0, 1'b0, 1'b0);
++        send_long(MAX_PACKET_BYTES, 0, 1'b0, 1'b0);
++        send_long(9600, $urandom_range(1, 7), 1'b1, 1'b1);
++        send_long(MAX_PACKET_BYTES, $urandom_range(1, 7), 1'b0, 1'b1);
++      end
++      begin
++        for (int i = 0; i < 2000 && oversize_stalls - stalls_before < 200; i++)
++          @(posedge tx_clk);
++        if (oversize_stalls - stalls_before < 200)
++          fail("bench: Tx in never stalled inside an oversize packet while Tx out was stopped");
++        ready_mode = READY_RANDOM;
++        ready_percent = 50;
++      end
++    join
++    drain();
++    check_long_counts();
++    finish();
++  endtask
++
++  // Tx resets near the limit. Two cut a packet at exactly 1,152 segments
++  // with the beat holding segment 1,153 offered at Tx in, one of them while
++  // Tx out is stopped in the middle of a 9,216-byte packet. The third cuts
++  // a 9,600-byte packet while it is being dropped, with Tx out toggling in
++  // the middle of a 9,216-byte packet and a beat held there.
++  task automatic test_largest_tx_reset();
++    tb_packet ahead;
++    tb_packet p;
++    int       cut_sizes [3];
++    int       cut_first [3];
++    int       cut_last [3];
++    int       cut_at;
++    int       cut_out;
++
++    start_up();
++    drain();
++    cut_sizes = '{MAX_PACKET_BYTES + 1, 9600, 9600};
++    cut_first = '{1152, 1152, 1160};
++    cut_last = '{1152, 1152, 1192};
++
++    for (int c = 0; c < 3; c++) begin
++      ready_mode = (c == 2) ? READY_TOGGLE : READY_HIGH;
++      ahead = null;
++      if (c > 0) begin
++        ahead = packet_of_size(MAX_PACKET_BYTES);
++        ahead.new_beat = 1'b1;
++        ahead.start_at = 0;
++        send(ahead);
++      end
++      p = packet_of_size(cut_sizes[c]);
++      p.new_beat = 1'b1;
++      p.start_at = 0;
++      send(p);
++
++      forever begin
++        @(posedge tx_clk);
++        #(period_ns * 0.3);
++        if (c == 1 && receiving != null && receiving.id == ahead.id && receive_offset >= MAX_PACKET_BYTES / 2)
++          ready_mode = READY_LOW;
++        if (8 * p.beats_in >= cut_first[c] && offer_shown && offer.continues && tx_in_valid === 1'b1
++            && (ahead == null || (receiving != null && receiving.id == ahead.id && tx_out_valid === 1'b1
++                                && tx_out_ready === 1'b0)))
++          break;
++        if (8 * p.beats_in > cut_last[c])
++          fail($sformatf("bench: found no moment to cut packet %0d of %0d bytes at %0d to %0d segments", p.id,
++                         p.data.size(), cut_first[c], cut_last[c]));
++      end
++      cut_at = 8 * p.beats_in;
++      cut_out = packets_cut_out;
++      if (ahead != null)
++        $display("largest_tx_reset: cut packet %0d of %0d bytes at %0d segments, %0d of %0d bytes of packet %0d sent",
++                 p.id, p.data.size(), cut_at, receive_offset, ahead.data.size(), ahead.id);
++      else
++        $display("largest_tx_reset: cut packet %0d of %0d bytes at %0d segments", p.id, p.data.size(), cut_at);
++      tx_reset_now();
++      if (ahead != null && packets_cut_out != cut_out + 1)
++        fail($sformatf("bench: the Tx reset did not cut packet %0d on Tx out", ahead.id));
++      wait_cycles(5);
++      tx_release_at(0.45);
++      if (c == 1)
++        ready_mode = READY_TOGGLE;
++      check_after_cut(p, $sformatf("at %0d segments", cut_at));
 +    end
 +
 +    send_minimum_frames(20);
@@ -556,19 +708,23 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
    task automatic test_rx_reset();
      latency_checked = 1'b1;
      in_ready_must_hold = 1'b1;
-@@ -2096,6 +2381,7 @@
+@@ -2096,6 +2519,9 @@
        "tx_reset":     seed = 808;
        "rx_reset":     seed = 909;
        "lanes":        seed = 1010;
 +      "largest_packet": seed = 1111;
++      "largest_backpressure": seed = 1212;
++      "largest_tx_reset": seed = 1313;
        default:        fail($sformatf("no test named %s", test_name));
      endcase
      void'($value$plusargs("seed=%d", seed));
-@@ -2132,6 +2418,7 @@
+@@ -2132,6 +2558,9 @@
        "tx_reset":     test_tx_reset();
        "rx_reset":     test_rx_reset();
        "lanes":        test_lanes();
 +      "largest_packet": test_largest_packet();
++      "largest_backpressure": test_largest_backpressure();
++      "largest_tx_reset": test_largest_tx_reset();
        default:        ;
      endcase
    end
