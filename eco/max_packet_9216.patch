@@ -415,7 +415,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
      shape.outer_vlans = 0;
      shape.outer_options = 0;
      send(shaped_packet(shape));
-@@ -2044,6 +2181,292 @@
+@@ -2044,6 +2181,297 @@
      finish();
    endtask
  
@@ -529,6 +529,11 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
 +      fail($sformatf("the packet of 9216 bytes sent after a Tx reset did not come out"));
 +  endtask
 +
++  // Segments of p taken at Tx in so far
++  function automatic int segments_in(tb_packet p);
++    return 8 * p.beats_in - p.start_seg;
++  endfunction
++
 +  task automatic test_largest_packet();
 +    tb_packet p;
 +    int       sizes [$];
@@ -570,12 +575,12 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
 +      forever begin
 +        @(posedge tx_clk);
 +        #(period_ns * 0.3);
-+        if (8 * p.beats_in >= cut_segments[c] && offer_shown && offer.continues && tx_in_valid === 1'b1)
++        if (segments_in(p) >= cut_segments[c] && offer_shown && offer.continues && tx_in_valid === 1'b1)
 +          break;
-+        if (8 * p.beats_in > cut_segments[c] + 16)
++        if (segments_in(p) > cut_segments[c] + 16)
 +          fail("bench: found no moment to cut the 9600-byte packet");
 +      end
-+      cut_at = 8 * p.beats_in;
++      cut_at = segments_in(p);
 +      tx_reset_now();
 +      wait_cycles(5);
 +      tx_release_at(0.45);
@@ -676,15 +681,15 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
 +        #(period_ns * 0.3);
 +        if (c == 1 && receiving != null && receiving.id == ahead.id && receive_offset >= MAX_PACKET_BYTES / 2)
 +          ready_mode = READY_LOW;
-+        if (8 * p.beats_in >= cut_first[c] && offer_shown && offer.continues && tx_in_valid === 1'b1
++        if (segments_in(p) >= cut_first[c] && offer_shown && offer.continues && tx_in_valid === 1'b1
 +            && (ahead == null || (receiving != null && receiving.id == ahead.id && tx_out_valid === 1'b1
 +                                && tx_out_ready === 1'b0)))
 +          break;
-+        if (8 * p.beats_in > cut_last[c])
++        if (segments_in(p) > cut_last[c])
 +          fail($sformatf("bench: found no moment to cut packet %0d of %0d bytes at %0d to %0d segments", p.id,
 +                         p.data.size(), cut_first[c], cut_last[c]));
 +      end
-+      cut_at = 8 * p.beats_in;
++      cut_at = segments_in(p);
 +      cut_out = packets_cut_out;
 +      if (ahead != null)
 +        $display("largest_tx_reset: cut packet %0d of %0d bytes at %0d segments, %0d of %0d bytes of packet %0d sent",
@@ -708,7 +713,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
    task automatic test_rx_reset();
      latency_checked = 1'b1;
      in_ready_must_hold = 1'b1;
-@@ -2096,6 +2519,9 @@
+@@ -2096,6 +2524,9 @@
        "tx_reset":     seed = 808;
        "rx_reset":     seed = 909;
        "lanes":        seed = 1010;
@@ -718,7 +723,7 @@ diff -ruN a/tb/cso_tb.sv b/tb/cso_tb.sv
        default:        fail($sformatf("no test named %s", test_name));
      endcase
      void'($value$plusargs("seed=%d", seed));
-@@ -2132,6 +2558,9 @@
+@@ -2132,6 +2563,9 @@
        "tx_reset":     test_tx_reset();
        "rx_reset":     test_rx_reset();
        "lanes":        test_lanes();
