@@ -127,13 +127,16 @@ $(ECO_NETLIST): $(call eco_sum,$(ECO_DESIGN) $(ECO_RTL_FILES) tools/synth.tcl co
 	cp constraints/$(TOP)_func.sdc $(ECO_DIR)/1_synth.sdc
 	@$(ECO_SYNTH_SUMMARY)
 
-# The patched bench on the patched RTL, every test and the new one, and on
-# the released RTL, where its first packet of 9,217 bytes must come out
+# The patched bench on the patched RTL, every test and the new ones, the new
+# ones again at seeds 1 to 3, and on the released RTL, where each run of a
+# new test must fail at its first packet of 9,217 bytes, which comes out
 # instead of being dropped
 ECO_BENCH := $(addprefix $(ECO_SOURCES)/,tb/cso_model_pkg.sv tb/cso_tb.sv tb/cso_rtl_checks.sv)
-ECO_TESTS := $(SIM_TESTS) largest_packet
+ECO_NEW_TESTS := largest_packet largest_backpressure largest_tx_reset
+ECO_NEW_RUNS := $(ECO_NEW_TESTS) $(foreach seed,1 2 3,$(addsuffix :$(seed),$(ECO_NEW_TESTS)))
+ECO_TESTS := $(SIM_TESTS) $(ECO_NEW_RUNS)
 
-.PHONY: eco-bench eco-bench-released
+.PHONY: eco-bench eco-bench-released eco-bench-faults eco-sim-engines
 
 eco-bench: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(ECO_DIR)/bench SIM_RTL="$(ECO_RTL_FILES)" \
@@ -141,17 +144,57 @@ eco-bench: $(ECO_DESIGN)
 
 eco-bench-released: $(ECO_DESIGN)
 	@mkdir -p $(ECO_DIR)/bench-released
-	@if $(MAKE) --no-print-directory sim-verilator SIM_DIR=$(ECO_DIR)/bench-released SIM_BENCH="$(ECO_BENCH)" \
-	        SIM_TESTS=largest_packet > $(ECO_DIR)/bench-released/summary.txt 2>&1; then \
-	    cat $(ECO_DIR)/bench-released/summary.txt; echo "eco_bench_released: FAIL the patched bench passed the released RTL"; exit 1; \
-	fi
-	@log=$(ECO_DIR)/bench-released/verilator/largest_packet.log; \
-	first=$$(grep -m1 "BENCH FAIL" $$log); \
-	echo "$$first"; \
-	echo "$$first" | grep -q "packet [0-9]* of 9217 bytes came out" \
-	    || { echo "eco_bench_released: FAIL the run did not fail at a packet of 9,217 bytes"; exit 1; }; \
-	grep -B1 -m1 "of 9217 bytes" $$log | head -2; \
-	echo "eco_bench_released: PASS the released RTL fails at its first 9,217-byte packet"
+	@summary=$(ECO_DIR)/bench-released/summary.txt; \
+	$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(ECO_DIR)/bench-released SIM_BENCH="$(ECO_BENCH)" \
+	    SIM_TESTS="$(ECO_NEW_RUNS)" > $$summary 2>&1; \
+	failed=0; \
+	for run in $(ECO_NEW_RUNS); do \
+	    if ! grep -q "^$$run: FAIL Tx out: packet [0-9]* of 9217 bytes came out" $$summary; then \
+	        grep "^$$run:" $$summary || tail -5 $$summary; \
+	        echo "eco_bench_released: FAIL $$run did not fail at a packet of 9,217 bytes"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	[ $$failed = 0 ] || exit 1; \
+	grep "^[a-z_:0-9]*: FAIL" $$summary; \
+	echo "eco_bench_released: PASS the released RTL fails at its first 9,217-byte packet in all $(words $(ECO_NEW_RUNS)) runs"
+
+# The Tx reset cases on copies of the patched RTL with one reset taken out.
+# Each must fail after its own cut at 1,152 segments, the one of a packet of
+# 9,217 bytes with Tx out idle, or the one of a 9,600-byte packet with Tx
+# out stopped in the middle of a packet.
+ECO_BENCH_FAULTS := open_after_reset:9217 head_after_reset:9600
+ECO_FAULT_DIR := $(ECO_DIR)/bench-faults
+
+eco-bench-faults: $(ECO_DESIGN) $(foreach fault,$(ECO_BENCH_FAULTS),tests/cases/eco_bench_$(firstword $(subst :, ,$(fault))).patch)
+	@failed=0; \
+	for fault in $(ECO_BENCH_FAULTS); do \
+	    name=$${fault%%:*}; \
+	    cut="of $${fault#*:} bytes at 1152 segments"; \
+	    copy=$(ECO_FAULT_DIR)/$$name; \
+	    rm -rf $$copy; \
+	    mkdir -p $$copy; \
+	    cp -r $(ECO_SOURCES)/rtl $$copy/ || exit 1; \
+	    patch -s -p1 -d $$copy < tests/cases/eco_bench_$$name.patch || exit 1; \
+	    $(MAKE) --no-print-directory sim-verilator SIM_DIR=$$copy SIM_RTL="$(addprefix $$copy/,$(RTL_FILES))" \
+	        SIM_BENCH="$(ECO_BENCH)" SIM_TESTS=largest_tx_reset > $$copy/summary.txt 2>&1; \
+	    log=$$copy/verilator/largest_tx_reset.log; \
+	    last_cut=$$(grep "cut packet" $$log | tail -1); \
+	    if ! grep -q "^BENCH FAIL" $$log; then \
+	        tail -5 $$copy/summary.txt; echo "eco_bench_faults: FAIL the bench passed the RTL with $$name"; failed=1; \
+	    elif ! echo "$$last_cut" | grep -q "$$cut"; then \
+	        echo "$$last_cut"; echo "eco_bench_faults: FAIL $$name did not fail after its cut"; failed=1; \
+	    else \
+	        echo "$$name: $$last_cut, then $$(grep -m1 -o 'BENCH FAIL.*' $$log)"; \
+	    fi; \
+	done; \
+	[ $$failed = 0 ] || exit 1; \
+	echo "eco_bench_faults: PASS the bench fails on both, each after its own cut"
+
+# The patched bench in the simulator at every SUM_ENGINES value
+eco-sim-engines: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory sim-engines SIM_DIR=$(ECO_DIR)/engines SIM_RTL="$(ECO_RTL_FILES)" \
+	    SIM_TOP_RTL=$(ECO_SOURCES)/rtl/cso.sv SIM_BENCH="$(ECO_BENCH)" SIM_TESTS="$(ECO_TESTS)"
 
 # Layout, from tools/layout.mk
 floorplan: $(FLOORPLAN_DEF)
