@@ -97,9 +97,11 @@ The ECO stage
 B1 gave the same 22 cells, a routed setup slack of +18.8 ps before repair
 and +21.1 ps after, with 63 fillers displaced. The new cells stand beside
 the segment count's registers and the ingress's end-position logic in the
-north-west (``runs/cso_reva1_eco_cells.png``, new cells highlighted).
+north-west (``runs/cso_reva1_eco.png``, each change marked by kind on the
+whole die, with an inset of that group). A1's two hold buffers stand apart
+from them, in the channel between the first two buffer macros.
 
-.. image:: cso_reva1_eco_cells.png
+.. image:: cso_reva1_eco.png
    :width: 400
 
 Setup and hold at the changed registers
@@ -214,18 +216,149 @@ the released RTL its ``errors`` test failed too (its boundary sizes moved to
 eco-bench-2) passed all eleven in Verilator, with 544.10 Gb/s and a latency
 of 11 cycles.
 
-What the new test leaves out
-----------------------------
+What the new tests cover and leave out
+--------------------------------------
 
-These gaps of ``largest_packet`` and the changed tests were found in
-reading them, and stay open:
+Reading ``largest_packet`` and the changed tests found six gaps. The patch
+now gives the bench two more tests, and the three new tests also run at
+seeds 1 to 3. Only the ``tb/`` hunks changed, so the patched synthesis kept
+its digest (sha256 ``42fda5df...d2bcfbe`` of ``build/eco/1_synth.v``, the
+same at release 1.2's commit 7f6efad, before the bench change at 81b2e0b and
+at 9fb52ef) and A1's and B1's layouts stand.
 
-* The resets cut only Tx in, only a 9,600-byte packet from segment 0, and
-  only at 1,120 and 1,168 segments. None cuts at exactly 1,152 segments,
-  none cuts a packet partly sent on Tx out, and none comes under
-  back-pressure.
-* No test drops an oversize packet under back-pressure on Tx out, before or
-  after the change.
+``largest_backpressure`` sends 9,216- and 9,217-byte packets at every
+placement while ``tx_out_ready`` toggles, then 9,216 to 9,600 bytes with
+ready high in 40% of the cycles at random. Last, Tx out stops with two
+9,216-byte packets and the stored part of a dropped 9,217-byte one in the
+buffer (432 of its 510 beats), so Tx in stalls inside the 9,600-byte packet
+behind them, and Tx out runs again once that stall has lasted 200 cycles.
+``largest_tx_reset`` cuts three packets. After each cut a 9,216-byte packet
+must pass and a 9,217-byte one must be dropped and counted once, with the
+counters starting again from 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Packet cut
+     - Segments taken at the reset
+     - Tx out at the reset
+   * - 9,217 bytes
+     - exactly 1,152, its last segment offered
+     - idle
+   * - 9,600 bytes
+     - exactly 1,152
+     - stopped, holding a beat of a 9,216-byte packet half sent
+   * - 9,600 bytes
+     - 1,160 to 1,192, while it is dropped
+     - toggling, holding a beat of a 9,216-byte packet half sent
+
+Every new case was seen to fail on a bad input. The released RTL passes a
+9,217-byte packet, and the two reset cases were run on copies of the
+patched RTL with one reset taken out (``tests/cases/eco_bench_*.patch``):
+
+.. code-block:: text
+
+   largest_backpressure: FAIL Tx out: packet 68 of 9217 bytes came out in segment 0, but a packet longer than 9216 bytes must be dropped
+   largest_tx_reset:1: FAIL Tx out: packet 18 of 9217 bytes came out in segment 6, but a packet longer than 9216 bytes must be dropped
+   eco_bench_released: PASS the released RTL fails at its first 9,217-byte packet in all 12 runs
+   open_after_reset: largest_tx_reset: cut packet 7 of 9217 bytes at 1152 segments, then BENCH FAIL tx_out_drop_count is 1, expected 0 to 0 (...)
+   head_after_reset: largest_tx_reset: cut packet 20 of 9600 bytes at 1152 segments, 4672 of 9216 bytes of packet 19 sent, then BENCH FAIL Tx out: beat with no segment of any packet
+
+With the open packet kept through the reset, the tail segment of the
+9,217-byte packet was taken as its 1,153rd and counted as a drop. With the
+head packet's beat count kept, the first packet after the release came out
+without its start. The bench's own conditions failed on scratch copies of
+the bench: with the two 9,216-byte packets taken out of the stopped phase,
+``largest_backpressure`` stopped with "Tx in never stalled inside an
+oversize packet while Tx out was stopped", and with the cut packets moved
+to start in segment 1, ``largest_tx_reset`` stopped with "found no moment
+to cut packet 7 of 9217 bytes at 1152 to 1152 segments".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Run
+     - What ran
+     - Result
+   * - eco-bench-4
+     - ``make eco-bench``, the ten released tests and the three new ones
+       at their own seeds and at seeds 1 to 3 on the patched RTL, in
+       Verilator
+     - pass, 22 of 22 runs, 544.10 Gb/s and a latency of 11 cycles,
+       7 min 52 s
+   * - eco-bench-released-3
+     - ``make eco-bench-released``, the twelve runs of the new tests on
+       the released RTL
+     - pass, every run fails at its first 9,217-byte packet (packets
+       61 to 70), 7 min 55 s
+   * - eco-bench-faults-2
+     - ``make eco-bench-faults``, ``largest_tx_reset`` on the two
+       patched-RTL copies
+     - pass, each copy fails after its own cut at 1,152 segments,
+       16 min 25 s with both builds
+   * - eco-engines-2
+     - ``make eco-sim-engines``, the same 22 runs as eco-bench-4 in the
+       simulator at ``SUM_ENGINES`` 2, 3 and 4
+     - pass at 2 (6 s), 3 (6 s) and 4 (6 s), 19 s in all
+   * - largest-seeds-1, -2
+     - the three new tests at seeds 1 to 60, 180 runs in the simulator
+       (-1) and 180 in Verilator (-2)
+     - 177 and 179 pass, 50 s and 47 s. ``largest_packet`` fails at
+       seeds 8, 23 and 47 in the simulator and at seed 56 in Verilator
+
+The make targets ran at commit 9fb52ef, one at a time with four threads,
+and the times include each Verilator build. The seed runs have no target of
+their own. With ``runs`` holding the 180 entries ``largest_packet:N
+largest_backpressure:N largest_tx_reset:N`` for N from 1 to 60, they were:
+
+.. code-block:: text
+
+   make eco-sim-engines SIM_ENGINES=2 ECO_TESTS="$runs"
+   make eco-bench ECO_TESTS="$runs"
+
+``SUM_ENGINES`` 2 is the RTL's own value, and the Verilator runs took
+eco-bench-4's build. Each failure is 12 cycles of latency behind a
+dropped 9,217-byte packet:
+
+.. code-block:: text
+
+   largest_packet:8: FAIL Tx out: packet 64 took 12 cycles, limit 11
+   largest_packet:23: FAIL Tx out: packet 68 took 12 cycles, limit 11
+   largest_packet:47: FAIL Tx out: packet 63 took 12 cycles, limit 11
+   largest_packet:56: FAIL Tx out: packet 292 took 12 cycles, limit 11
+
+The first seed runs found a fault of the bench and an open miss of the
+RTL. At seeds 7 and 18, ``largest_packet`` sent a packet of 0 bytes,
+because after each reset it could start its 9,216-byte packet in segment 0,
+which ends the packet in segment 7, and still ask for a packet after it in
+that beat. That packet now starts in segments 1 to 7, and ``send_long``
+fails the run if it is asked for a packet where none fits. Both seeds now
+pass (largest-seeds-1, -2). The failures left are the latency after a
+dropped packet, which the specification's Latency section gives as an open
+miss. A packet behind a drop leaves one cycle late when the read side has
+only just caught up with the packets ahead of it
+(largest-seeds-1, seed 8):
+
+.. code-block:: text
+
+   trace in  cycle 2389 packet 63: 9217 bytes from segment 0
+   trace in  cycle 2389 packet 64: 17 bytes from segment 1
+   trace out cycle 2395 packet 62: segment 1, latency 151
+   trace out cycle 2401 packet 64: segment 1, latency 12
+   BENCH FAIL Tx out: packet 64 took 12 cycles, limit 11
+
+The released RTL does the same. In run latency-drop-a-1 the same test,
+with its sizes 384 bytes longer and the model's limit at 9,600 bytes, ran
+on the released RTL in the simulator, and seeds 6, 12, 24, 26 and 28 of 1
+to 60 failed at 12 cycles, each behind a 9,601-byte drop. The RTL stays as
+it is, so the miss stays open. Seeds 1 to 3 of the make targets pass in
+both simulators. The failing seeds are not among them, and none of the
+make targets runs them.
+
+Still open:
+
 * The short packets beside the long ones are random bytes with a random
   profile, so they test placement in the beat, not checksums.
 * A packet that leaks past the limit is recognised by its start segment and
@@ -234,6 +367,9 @@ reading them, and stay open:
 * When the drop count is too high, the message names the last 9,216-byte
   packet as the one to look at, although the list of recent packets in the
   same message shows the real 9,217-byte drop.
-* Each test runs one seed, and Verilator and the simulator draw different
-  packets from it. ``make sim-engines`` (``SUM_ENGINES`` 2, 3 and 4) was not
-  run on the patched sources.
+* In the stopped phase Tx in stalls before the 9,600-byte packet's limit.
+  No run holds off the beat that carries segment 1,153 itself.
+* The sign-off bench runs take the two new tests at their own seeds only.
+  No sign-off run has taken them yet, so they have not run on the routed
+  netlists of A1 and B1.
+* The latency miss after a dropped packet, above.

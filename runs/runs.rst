@@ -526,3 +526,23 @@ budgets, which include the reset paths to the Tx out handshake.
      - as release-6
      - n/a
      - Release 1.2
+   * - eco-bench-4, eco-bench-released-3, eco-bench-faults-2, eco-engines-2
+     - 9fb52ef
+     - patched bench with the two new tests and seeds 1 to 3: passes on the patched RTL in both simulators at every ``SUM_ENGINES``, fails on the released RTL and on both reset faults as it must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Functional ECO
+   * - largest-seeds-1, -2
+     - 9fb52ef
+     - three new tests at seeds 1 to 60: 177 of 180 pass in the simulator, 179 of 180 in Verilator, each failure 12 cycles behind a drop (open miss)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Functional ECO
