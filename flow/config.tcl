@@ -54,6 +54,7 @@ set pin_layers_west_east {M4 M6}
 # second stage's fence between two fractions of the die width
 set rx_out_third middle
 set passthrough_out_span {{1 2} {5 6}}
+set passthrough_relay_density 0
 
 # Passthrough stages
 set passthrough_instance u_passthrough

@@ -432,6 +432,36 @@ set needed [expr {[stage_area $second_stage] / $passthrough_density}]
 set depth [expr {ceil($needed / ($x_high - $x_low) / $row_height) * $row_height}]
 fence passthrough_out $second_stage $x_low $x_high [expr {$core_top - $depth}] $core_top
 
+# With the exits far to the east, repair strings the first stage's wires
+# east along the south band, which then has more nets than tracks. The
+# inverters behind the first stage go in a fence above the macro row, so the
+# wires climb over the macros first and turn east where every layer is free.
+if {$passthrough_relay_density > 0} {
+  set relay {}
+  foreach inst $first_stage {
+    foreach pin [$inst getITerms] {
+      if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$pin getNet] getITerms] {
+        set cell [$load getInst]
+        set inputs [lmap other [$cell getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+        if {[$load isInputSignal] && ![[$cell getMaster] isSequential] && [llength $inputs] == 1} {
+          lappend relay $cell
+        }
+      }
+    }
+  }
+  set relay [lsort -unique $relay]
+  set relay_bottom [expr {$core_bottom + ceil(($macro_top + $macro_halo - $core_bottom) / $row_height - 1e-6) * $row_height}]
+  set relay_low [expr {$rx_in_low - $widen}]
+  set relay_high [expr {$rx_in_high + $widen}]
+  set needed [expr {[stage_area $relay] / $passthrough_relay_density}]
+  set depth [expr {ceil($needed / ($relay_high - $relay_low) / $row_height) * $row_height}]
+  puts "floorplan: relay of [llength $relay] cells behind the first stage"
+  fence passthrough_relay $relay $relay_low $relay_high $relay_bottom [expr {$relay_bottom + $depth}]
+}
+
 # Power grid
 source $flow_dir/pdn.tcl
 

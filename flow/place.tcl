@@ -4,14 +4,48 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/config.tcl
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-set start_db $results/2_floorplan.odb
+# A level with a relay places in two sessions, global placement alone and
+# then the rest from its database. Repair after the placer in the same
+# session gave up at its first step there (358 ps short), and from the saved
+# database it met the margin.
+set place_part [expr {[info exists ::env(PLACE_PART)] ? $::env(PLACE_PART) : "all"}]
+set start_db [expr {$place_part eq "rest" ? "$results/3_1_global.odb" : "$results/2_floorplan.odb"}]
 source $flow_dir/setup.tcl
 
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
 
+# The relay's nets are kept from buffering. Repair strings repeaters along a
+# straight line over the macros, and legalizing then drops them in the south
+# band or at a channel's edge, far off the route. The relay cells are sized
+# only, and the nets stay dont_touch in the database for the later stages,
+# which is safe for hold since each leg is over 90 um long. The stitch needs
+# them free after global placement.
+set relay_nets {}
+set relay_group [$block findGroup passthrough_relay]
+if {$relay_group ne "NULL"} {
+  foreach inst [$relay_group getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend relay_nets [sta::db_net_to_sta [$iterm getNet]]
+      }
+    }
+  }
+}
+
 # Global placement
-global_placement -timing_driven -density $place_density -random_seed $place_seed
-write_db $results/3_1_global.odb
+if {$place_part ne "rest"} {
+  if {[llength $relay_nets] > 0} {
+    set_dont_touch $relay_nets
+  }
+  global_placement -timing_driven -density $place_density -random_seed $place_seed
+  if {[llength $relay_nets] > 0} {
+    unset_dont_touch $relay_nets
+  }
+  write_db $results/3_1_global.odb
+  if {$place_part eq "global"} {
+    exit
+  }
+}
 
 # Scan chains, then repair and legal places
 source $flow_dir/scan_stitch.tcl
@@ -71,6 +105,9 @@ if {$reset_path_edits} {
   reset_port_buffers_slvt place
 }
 
+if {[llength $relay_nets] > 0} {
+  set_dont_touch $relay_nets
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

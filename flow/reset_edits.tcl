@@ -75,17 +75,31 @@ proc chain_head {iterm target} {
 proc copy_tx_reset_mux {tag} {
   set mux [sync_mux u_tx_reset_sync]
   set reset_port_net [[$::block findBTerm tx_rst_n] getNet]
+  # Placement's repair may or may not have buffered the pin, so the inverter
+  # reads the reset from the pin's buffer or from the pin itself
   foreach iterm [inputs_of $mux] {
     set driver [driver_of [$iterm getNet]]
     if {$driver ne "NULL" && [llength [inputs_of [$driver getInst]]] == 1} {
       set inverter [$driver getInst]
       set inverter_input [lindex [inputs_of $inverter] 0]
-      set pin_buffer [[driver_of [$inverter_input getNet]] getInst]
+      if {[$inverter_input getNet] eq $reset_port_net} {
+        set pin_buffer NULL
+        set reset_input $iterm
+        break
+      }
+      set source [driver_of [$inverter_input getNet]]
+      if {$source eq "NULL"} {
+        continue
+      }
+      set pin_buffer [$source getInst]
       if {[lsearch -exact [lmap load [$reset_port_net getITerms] {$load getInst}] $pin_buffer] >= 0} {
         set reset_input $iterm
         break
       }
     }
+  }
+  if {![info exists reset_input]} {
+    error "no input of [$mux getName] reads tx_rst_n through an inverter"
   }
   foreach iterm [$mux getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -106,7 +120,14 @@ proc copy_tx_reset_mux {tag} {
     error "no branch from [$mux getName] to tx_out_valid"
   }
 
-  set near [$pin_buffer getLocation]
+  if {$pin_buffer eq "NULL"} {
+    set pin_box [[lindex [[$::block findBTerm tx_rst_n] getBPins] 0] getBBox]
+    set near [list [$pin_box xMin] [$pin_box yMin]]
+    set beside tx_rst_n
+  } else {
+    set near [$pin_buffer getLocation]
+    set beside [$pin_buffer getName]
+  }
   set inverter_copy [odb::dbInst_create $::block [$inverter getMaster] eco_tx_reset_inverter]
   set inverted [odb::dbNet_create $::block eco_tx_reset_inverted]
   [$inverter_copy findITerm [[$inverter_input getMTerm] getName]] connect [$inverter_input getNet]
@@ -137,7 +158,7 @@ proc copy_tx_reset_mux {tag} {
     $inst setLocation {*}$near
     $inst setPlacementStatus PLACED
   }
-  puts "$tag: [$mux getName] and [$inverter getName] copied beside [$pin_buffer getName], [$branch getName] moved there"
+  puts "$tag: [$mux getName] and [$inverter getName] copied beside $beside, [$branch getName] moved there"
   return [list $inverter_copy $mux_copy $branch]
 }
 

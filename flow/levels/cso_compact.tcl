@@ -24,6 +24,7 @@ set row_spare_sites 4
 
 # Passthrough fences
 set passthrough_density 0.55
+set passthrough_relay_density 0
 
 # Placement
 set place_density 0.70

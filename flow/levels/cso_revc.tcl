@@ -9,6 +9,10 @@ set die_size {225.396 151.2}
 set rx_out_third east
 set passthrough_out_span {{2 3} {59 60}}
 
+# The first stage's inverters above the macro row, at a low density since
+# repair sizes them up for the long run east
+set passthrough_relay_density 0.3
+
 # Revision B's reset path edits, with its 20 ps setup margin. Revision A's
 # other paths signed off above 25 ps, so the margin should cost them little.
 set reset_path_edits 1
