@@ -49,6 +49,8 @@ OWN_RTL = $(ECO_RTL_FILES)
 OWN_MODEL := build/eco/src/tb/cso_model_pkg.sv
 OWN_DIR := build/own-checks-$(LEVEL)
 SPARES := 1
+# Global placement in a session of its own, as flow/place.tcl explains
+PLACE_SESSIONS := 2
 endif
 # The RTL's default, so that netlist, bench and equivalence agree unless make says otherwise
 SUM_ENGINES ?= $(shell sed -n 's/.*parameter int SUM_ENGINES = \([0-9]\).*/\1/p' rtl/cso.sv)
@@ -136,7 +138,7 @@ ECO_NEW_TESTS := largest_packet largest_backpressure largest_tx_reset
 ECO_NEW_RUNS := $(ECO_NEW_TESTS) $(foreach seed,1 2 3,$(addsuffix :$(seed),$(ECO_NEW_TESTS)))
 ECO_TESTS := $(SIM_TESTS) $(ECO_NEW_RUNS)
 
-.PHONY: eco-bench eco-bench-released eco-bench-faults eco-sim-engines
+.PHONY: eco-bench eco-bench-released eco-bench-faults eco-sim eco-sim-engines
 
 eco-bench: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(ECO_DIR)/bench SIM_RTL="$(ECO_RTL_FILES)" \
@@ -192,6 +194,11 @@ eco-bench-faults: $(ECO_DESIGN) $(foreach fault,$(ECO_BENCH_FAULTS),tests/cases/
 	echo "eco_bench_faults: PASS the bench fails on both, each after its own cut"
 
 # The patched bench in the simulator at every SUM_ENGINES value
+# The patched bench in the simulator at the RTL's own SUM_ENGINES, as CI runs it
+eco-sim: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory sim SIM_DIR=$(ECO_DIR)/sim SIM_RTL="$(ECO_RTL_FILES)" \
+	    SIM_BENCH="$(ECO_BENCH)" SIM_TESTS="$(ECO_TESTS)"
+
 eco-sim-engines: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory sim-engines SIM_DIR=$(ECO_DIR)/engines SIM_RTL="$(ECO_RTL_FILES)" \
 	    SIM_TOP_RTL=$(ECO_SOURCES)/rtl/cso.sv SIM_BENCH="$(ECO_BENCH)" SIM_TESTS="$(ECO_TESTS)"
@@ -272,9 +279,14 @@ $(foreach level,$(ECO_LEVELS) $(REVC),$(eval $(call early_eco,$(level))))
 early-eco: $(foreach level,$(ECO_LEVELS) $(REVC),$(BUILD)/signoff-early-$(level)/pass)
 
 # The patched sources in CI: the patch applies, the patched bench passes on
-# the patched RTL, the patched RTL synthesizes, and each ECO level's
-# constraints pass the early sign-off
-eco-check: eco-bench early-eco
+# the patched RTL in the simulator, the patched RTL synthesizes, and revision
+# C's constraints pass the early sign-off. A1's and B1's early runs would
+# repeat revision A's and revision C's, with the same placed layout,
+# constraints and budgets, so CI leaves them to make early-eco. The same
+# bench in Verilator (make eco-bench) took eight minutes, most of it the
+# build, and the sign-off runs of A1, B1 and revision C run it on the
+# patched RTL and netlists.
+eco-check: eco-sim $(BUILD)/signoff-early-$(REVC)/pass
 
 # Sources, bench, coverage and mutants
 design-check:
