@@ -52,8 +52,15 @@ $(FLOORPLAN_DEF): $(call sum,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOORPLAN_SCRIPTS
 # Global placement, scan chains, repair and detailed placement
 $(PLACED_DEF): $(call sum,$(FLOORPLAN_DEF) $(LAYOUT_SDC) $(PLACE_SCRIPTS))
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+ifeq ($(PLACE_SESSIONS),2)
+	$(LAYOUT_ENV) PLACE_PART=global $(PLACE_PNR) -log $(BUILD)/logs/3_1_global.log flow/place.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/logs/3_1_global.log; exit 1; }
+	$(LAYOUT_ENV) PLACE_PART=rest $(PLACE_PNR) -log $(BUILD)/logs/3_place.log flow/place.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/logs/3_place.log; exit 1; }
+else
 	$(LAYOUT_ENV) $(PLACE_PNR) -log $(BUILD)/logs/3_place.log flow/place.tcl > /dev/null \
 	    || { tail -20 $(BUILD)/logs/3_place.log; exit 1; }
+endif
 	@grep -h "^place:" $(BUILD)/logs/3_place.log
 	@cat $(BUILD)/reports/3_place.rpt
 	@grep -h "^Total \|GRT-9011" $(BUILD)/logs/3_place.log
