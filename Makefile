@@ -469,11 +469,12 @@ frozen-except: $(ECO_CHANGES) signoff/frozen_except.py
 	    | head -20; echo "frozen_except: FAIL signoff/$(LEVEL).frozen.toml is not the change list's table"; exit 1; }
 	@echo "frozen_except: PASS signoff/$(LEVEL).frozen.toml names $$(grep -c '^  \"' $(BUILD)/frozen.toml) start cells"
 
-# The count on hand-made layouts: the good pairs must pass, and every bad
-# input must fail, a change of exactly the limit and a moved tap among them
+# The count on hand-made layouts: the good pairs must pass, every decap
+# moved among them, and every bad input must fail, a change of exactly the
+# limit, a moved tap and decaps swapped for logic among them
 ECO_CASES := tests/cases/eco_changes
-ECO_GOOD_CASES := $(ECO_CASES)_before.def:3 $(ECO_CASES)_under.def:3
-ECO_BAD_CASES := $(ECO_CASES)_over.def:3 $(ECO_CASES)_over.def:20 $(ECO_CASES)_over.def:50 $(ECO_CASES)_garbled.def:3 \
+ECO_GOOD_CASES := $(ECO_CASES)_before.def:3 $(ECO_CASES)_under.def:3 $(ECO_CASES)_decap_moved.def:3
+ECO_BAD_CASES := $(ECO_CASES)_decap_swapped.def:3 $(ECO_CASES)_over.def:3 $(ECO_CASES)_over.def:20 $(ECO_CASES)_over.def:50 $(ECO_CASES)_garbled.def:3 \
                  $(ECO_CASES)_miscount.def:3 $(ECO_CASES)_unterminated.def:3 $(ECO_CASES)_cut.def:3 \
                  $(ECO_CASES)_no_components.def:3 tests/cases:3
 
