@@ -14,12 +14,11 @@ source $flow_dir/setup.tcl
 
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
 
-# The relay's nets are kept from buffering. Repair strings repeaters along a
-# straight line over the macros, and legalizing then drops them in the south
-# band or at a channel's edge, far off the route. The relay cells are sized
-# only, and the nets stay dont_touch in the database for the later stages,
-# which is safe for hold since each leg is over 90 um long. The stitch needs
-# them free after global placement.
+# The relay's nets are kept from buffering in placement. Repair strings
+# repeaters along a straight line over the macros, and legalizing then drops
+# them in the south band or at a channel's edge, far off the route. The
+# stitch needs the nets free after global placement, and the later stages'
+# hold repair needs them free for the scan inputs that hang on them.
 set relay_nets {}
 set relay_group [$block findGroup passthrough_relay]
 if {$relay_group ne "NULL"} {
@@ -118,6 +117,9 @@ repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 improve_placement
 check_placement
+if {[llength $relay_nets] > 0} {
+  unset_dont_touch $relay_nets
+}
 
 write_db $results/3_place.odb
 write_def $results/3_place.def
