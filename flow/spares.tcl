@@ -114,7 +114,8 @@ proc spare_cell {master_name name x y} {
 proc spare_group_at {prefix x y clock_net with_gates flops} {
   set ::spare_slot 0
   set tie [spare_cell $::spare_tie ${prefix}_tie $x $y]
-  set tie_net [odb::dbNet_create $::block ${prefix}_tie]
+  # A net may not share the tie's name in the netlist
+  set tie_net [odb::dbNet_create $::block ${prefix}_low]
   [$tie findITerm $::tie_output] connect $tie_net
   set cells [list $tie]
   if {$with_gates} {

@@ -392,7 +392,7 @@ dict for {group cells} $groups {
     lappend faults "$group has no tie net"
     continue
   }
-  if {[$tie_net getName] ne "${group}_tie"} {
+  if {[$tie_net getName] ne "${group}_low"} {
     lappend faults "$group ties to [$tie_net getName]"
   }
   dict for {member inst} $cells {
