@@ -123,6 +123,7 @@ set fill_cells {}
 foreach vt {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+set routed_hold_margin 0
 set decap_cells {}
 set decap_share 0.5
 set decap_padding 1

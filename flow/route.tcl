@@ -87,6 +87,17 @@ if {[file exists $reports/5_route_drc.rpt]} {
 }
 puts "route: $violations violations left by the router"
 
+# Hold on extracted wires. Extraction read hold at scan inputs and Rx inputs
+# up to 6 ps under the global routes' figures, so a level with a hold aim
+# repairs again on the routed layout, routing and extracting each round.
+if {$routed_hold_margin > 0} {
+  repair_routed_hold $route_setup_margin $routed_hold_margin $reports/5_route_drc.rpt
+  set handle [open $reports/5_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts "route: $violations violations left after the repair on extracted wires"
+}
+
 write_db $results/5_route.odb
 write_def $results/5_route.def
 

@@ -37,6 +37,7 @@ set passthrough_out_span {{1 2} {5 6}}
 # Hold margins at the clock tree and at routing, in ps
 set hold_margin 5
 set route_hold_margin 10
+set routed_hold_margin 0
 
 # No reset path edits, spares or decap
 set reset_path_edits 0

@@ -30,6 +30,7 @@ set repair_area_per_period 20
 # and routing repairs to the full margin on global routes.
 set hold_margin 5
 set route_hold_margin 16
+set routed_hold_margin 16
 
 # Spare groups at most 30 um apart, and two Rx flops beside each fence
 set spare_group {
