@@ -87,15 +87,51 @@ if {[file exists $reports/5_route_drc.rpt]} {
 }
 puts "route: $violations violations left by the router"
 
-# Hold on extracted wires. Extraction read hold at scan inputs and Rx inputs
-# up to 6 ps under the global routes' figures, so a level with a hold aim
-# repairs again on the routed layout, routing and extracting each round.
+# Hold on extracted wires. Extraction read hold at Rx inputs and scan
+# inputs up to 14 ps under the global routes' figures, so a level with a
+# hold aim repairs again on the routed layout. Only the new hold cells are
+# legalized, and only their nets are routed again.
 if {$routed_hold_margin > 0} {
-  repair_routed_hold $route_setup_margin $routed_hold_margin $reports/5_route_drc.rpt
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results/5_route.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $results/5_route.spef
+  }
+  set routed_cells {}
+  foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] [$inst getPlacementStatus]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $routed_hold_margin {*}$hold_repair_options
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $routed_cells [$inst getName]]} {
+      lappend new_cells $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $routed_cells [$inst getName]]} {
+      $inst setPlacementStatus [dict get $routed_cells [$inst getName]]
+    }
+  }
+  check_placement
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
   set handle [open $reports/5_route_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
-  puts "route: $violations violations left after the repair on extracted wires"
+  puts "route: [llength $new_cells] hold cells on extracted wires, $violations violations left by the router"
 }
 
 write_db $results/5_route.odb
