@@ -4,15 +4,37 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
 source [file dirname $flow_dir]/tests/layout_regions.tcl
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
+if {[info exists ::env(COUNTS_DB)]} {
+  read_db $::env(COUNTS_DB)
+} else {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $::env(COUNTS_DEF)
 }
-read_def $::env(COUNTS_DEF)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set regions [standard_cell_regions $block $macro_halo $store_macro]
+set fences {}
+foreach fence [$block getRegions] {
+  foreach box [$fence getBoundaries] {
+    lappend fences [list [$fence getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+
+# Fences come first, since the regions around them take in their boxes
+proc fence_at {x y} {
+  foreach fence $::fences {
+    lassign $fence name left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return $name
+    }
+  }
+  return ""
+}
 
 proc value_of {table key default} {
   if {[dict exists $table $key]} {
@@ -50,7 +72,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set region [region_at $regions $x $y]
+  set region [fence_at $x $y]
+  if {$region eq ""} {
+    set region [region_at $regions $x $y]
+  }
   if {$region eq ""} {
     set region other
   }
@@ -70,7 +95,7 @@ foreach inst [$block getInsts] {
 
 set report [open $::env(COUNTS_REPORT) w]
 puts $report [format "%-10s %s" region [join [lmap kind $kinds {format "%16s" $kind}] ""]]
-foreach region [concat [lmap region $regions {lindex $region 0}] other all] {
+foreach region [concat [lmap region $regions {lindex $region 0}] [lsort -unique [lmap fence $fences {lindex $fence 0}]] other all] {
   set row {}
   foreach kind $kinds {
     set count [value_of $table "$region $kind count" 0]
