@@ -497,6 +497,22 @@ regions:
 	    flow/region_area.tcl > /dev/null || { tail -20 $(BUILD)/logs/regions.log; exit 1; }
 	@cat $(BUILD)/reports/regions.rpt
 
+# Cells, hold cells, spares, decap and fill by region, at global route and
+# as routed, from the layout that is there; it asks for no build
+.PHONY: region-counts
+
+region-counts:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@test -f $(BUILD)/5_1_global.odb -a -f $(FINAL_DEF) || { echo "region_counts: FAIL no routed layout in $(BUILD)"; exit 1; }
+	@COUNTS_DB=$(BUILD)/5_1_global.odb COUNTS_REPORT=$(BUILD)/reports/region_counts_global.txt $(PNR) \
+	    -log $(BUILD)/logs/region_counts_global.log flow/region_counts.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/logs/region_counts_global.log; exit 1; }
+	@COUNTS_DEF=$(FINAL_DEF) COUNTS_REPORT=$(BUILD)/reports/region_counts_final.txt $(PNR) \
+	    -log $(BUILD)/logs/region_counts_final.log flow/region_counts.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/logs/region_counts_final.log; exit 1; }
+	@echo "At global route:"; cat $(BUILD)/reports/region_counts_global.txt
+	@echo "As routed:"; cat $(BUILD)/reports/region_counts_final.txt
+
 # Clock port transitions and worst slacks that a level was closed with, for
 # the integration notes
 .PHONY: closing-report
