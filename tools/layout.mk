@@ -551,3 +551,20 @@ eco-picture:
 	    --after $(ECO_AFTER) --changes $(ECO_CHANGES) $(addprefix --lef ,$(ECO_LEFS)) --out $(ECO_PICTURE) \
 	    > $(BUILD)/logs/eco_picture.log 2>&1 || { cat $(BUILD)/logs/eco_picture.log; exit 1; }
 	@cat $(BUILD)/logs/eco_picture.log
+
+# Spare groups, Rx spare pairs and decap of a level with spares on the whole
+# die. As with eco-picture, the final DEF is no prerequisite, so the rule
+# draws from the layout that is there and fails when it is missing.
+.PHONY: spare-picture
+
+SPARE_PICTURE := $(BUILD)/$(LEVEL)_spares.png
+SPARE_PICTURE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                          asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+
+spare-picture:
+	@test -n "$(SPARES)" || { echo "spare_picture: FAIL LEVEL=$(LEVEL) has no spares, only $(REVC) has"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	$(KLAYOUT_PYTHON) flow/spare_picture.py --level $(LEVEL) --def $(FINAL_DEF) \
+	    $(addprefix --lef ,$(SPARE_PICTURE_LEFS)) --out $(SPARE_PICTURE) \
+	    > $(BUILD)/logs/spare_picture.log 2>&1 || { cat $(BUILD)/logs/spare_picture.log; exit 1; }
+	@cat $(BUILD)/logs/spare_picture.log
