@@ -711,8 +711,9 @@ revision with the same constraints. ``make handoff`` builds their views into
 ``build/cso_reva1/handoff/`` and ``build/cso_revb1/handoff/``, with the same
 file names as revision A's and the ECO's change list in
 ``eco_changes.txt``, and ``make handoff-check`` reads them back. The change
-is 22 new cells and 21 removed in the ingress, in the north-west, beside
-the segment count's registers.
+is 24 new cells (22 gates and two hold buffers) and 21 removed in A1, and 22
+new and 21 removed in B1. The gates stand in the ingress in the north-west,
+beside the segment count's registers.
 
 Compact derivative
 ------------------
