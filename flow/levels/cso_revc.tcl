@@ -18,11 +18,10 @@ set passthrough_relay_density 0.3
 set reset_path_edits 1
 set place_setup_margin 20
 set cts_setup_margin 20
-set route_setup_margin 20
 
-# The Rx reset runs 230 um from its west pin to the eastern exits, and
-# repair at its default price left it 29 ps short at global route
-set repair_area_per_period 20
+# At global route the repair sizes every cell together, and a 20 ps margin
+# there took SLVT cells to 26.8% of the design's, over the 25% limit
+set route_setup_margin 10
 
 # Sign-off reads hold 4 to 5.5 ps under the flow, and a chip's flat timing
 # a few ps under that again. The tree's repair keeps revision A's margin,
