@@ -6,9 +6,3 @@ set clock_tree_options [list -max_skew $clock_max_skew]
 # Hold repair otherwise pads ends that already meet the margin, which took
 # 2,400 buffers at global route for 75 ends within 5 ps
 set hold_repair_options {-hold_missed_only}
-
-# A level may let timing repair buy each picosecond with more area, where
-# the repair's own price stops it short of the margin
-if {[info exists repair_area_per_period]} {
-  set_opt_config -area_per_period $repair_area_per_period
-}
