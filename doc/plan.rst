@@ -1304,3 +1304,270 @@ recorded in the change list (``fill_removed``) and not in ``except``.
 ``tests/eco_changes.py`` lists every added, removed, resized and moved
 instance against the start layout, with fill counted apart. The limit is 3%
 of the instances, as for revision B, and the ECO is expected under 0.5%.
+
+Revision C: spare cells and decap fill
+--------------------------------------
+
+Revision C (``cso_revc``) is the block's layout for the chip's next
+full-mask tape-out. It takes revision B1's function (the patched sources of
+the functional ECO and their one synthesis, ``build/eco/1_synth.v``),
+revision B's pins and port budgets (Tx out 490 ps, ``tx_out_ready`` 470 ps,
+the exits 500 ps in the eastern third of the north edge), and revision A's
+outline of 225.4 by 151.2 um with its macro row, channels, grid and feed
+points. It is laid out afresh through revision A's stages, with spare cells
+and decap cells. Its configuration is ``signoff/cso_revc.toml`` and its
+build ``build/cso_revc``. The five released levels rebuild byte for byte.
+
+Level settings
+~~~~~~~~~~~~~~
+
+The flow reads ``flow/config.tcl`` first and the level's file
+(``flow/levels/LEVEL.tcl``) last, so a level file overrides every default.
+Revision A's file states its own values, and the ECO levels read it before
+their own. A step that a level leaves out (an empty list, a zero) does
+nothing, and its script still runs the same commands for the other levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Setting
+     - Revision A
+     - Revision C
+   * - ``rx_out_third``, exits on the north edge
+     - ``middle``
+     - ``east``
+   * - ``passthrough_out_span``, second stage's fence (die width)
+     - 1/2 to 5/6
+     - 2/3 to 59/60
+   * - ``passthrough_relay_density``
+     - 0 (no relay)
+     - 0.3
+   * - ``reset_path_edits``
+     - 0
+     - 1
+   * - Setup margin at placement, tree, routing
+     - 10, 10 and 5 ps (the defaults)
+     - 20, 20 and 10 ps
+   * - ``hold_margin`` (tree), ``route_hold_margin`` (global routes),
+       ``routed_hold_margin`` (extracted wires)
+     - 5, 10 and 0 ps
+     - 5, 16 and 16 ps
+   * - ``spare_group``, ``spare_rx_flops``
+     - empty, 0
+     - the group below, 2
+   * - ``decap_cells``, ``decap_share``, ``decap_padding``
+     - empty
+     - DECAPx10 to x1, 0.5, 1 site
+   * - ``fill_cells``
+     - FILLER and FILLERxp5 in L, R and SL
+     - the same
+
+The floorplan check takes the exit band from ``rx_out_third`` and the spare
+lattice from the spare settings, so the same check serves both revisions.
+
+Floorplan and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, the macro row, the channels, the grid and the feed points are
+revision A's. The 560 exits stand in the eastern third of the north edge in
+revision B's order, and the second stage's fence runs under them from x =
+150.3 to 221.6 um, one row band of 5.4 um. The first stage stays in its
+fence in the south band over the Rx in pins (x = 79.0 to 113.1 um).
+
+With the exits that far east, the first stage's 560 wires must also run
+about 90 um east. Placement's repair buffered them on a straight line that
+crosses the macros, and legalizing dropped those repeaters in the south
+band east of the fence or at a channel's edge. On the first placement 3.1%
+of the die was above 100% of what detailed routing can fill, against 1.0%
+on revision A, and 190 of the 560 wires had a cell in the band east of the
+fence. So the inverter behind each first-stage register (the one that
+synthesis puts after QN) goes into a relay fence of its own, right above
+the macro row over the first stage (x = 79.0 to 113.1 um, y = 98.0 to
+100.4 um). Each wire then climbs about 90 um over the macros on M5 and M7,
+which the macros leave free, and turns east in the north region where
+every layer is free. The relay's nets are kept from buffering through
+placement, and global placement runs in a session of its own, since repair
+in the same session as the placer gave up at its first step (358 ps short)
+when those nets were held. The relay's cells are sized only, and the later
+stages' repairs see the nets free.
+
+Revision B's three reset-path edits are a step of placement, made after
+the port buffers: the Tx synchronizer's output mux and the inverter ahead of
+it are copied beside the ``tx_rst_n`` pin (or its buffer, where placement
+made one) and take the branch to ``tx_out_valid`` and ``tx_out_abort``, the
+reset port buffers become SLVT, and after each hold repair the Rx
+synchronizer's mux reads ``rx_rst_n`` ahead of its hold cell. Placement and
+the tree repair setup with revision B's 20 ps margin. Routing repairs with
+10 ps, because its repair on global routes sizes every cell together, and
+at 20 ps it took SLVT cells to 26.8% of the design's, over the 25% limit.
+The flow reports the reset paths at each stage
+(``reports/*_reset_paths.rpt``). Scan chains are stitched again, 14 on
+``tx_clk`` and 2 on ``rx_clk``.
+
+Hold
+~~~~
+
+Revision A signed off at +4.5 ps of hold at FF, since the flow repairs to
+10 ps and sign-off reads 4 to 5.5 ps less, and a chip's flat timing can
+read a block's hold a few picoseconds worse again. Revision C keeps the
+tree's margin of 5 ps, since a wider one there put about 2,000 more hold
+cells round the south fence, repairs to 16 ps on the global routes, and
+repairs again to 16 ps on extracted wires after detailed routing, where the
+scan inputs and Rx inputs read up to 14 ps under their global-route figures.
+It aims at +10 ps at FF in sign-off.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares are created after the scan stitch, in groups on a lattice of 30 um
+over every standard-cell region. Each region gets as many lattice points as
+its size allows, at least one, and a point inside a passthrough fence moves
+to the nearer side of the fence. A group's cells start on a small grid
+around its point, four to a row, and detailed placement legalizes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Each group
+     - Notes
+   * - INVx2, BUFx4, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI22x1, OAI22x1,
+       XOR2x1 (RVT)
+     - 2, 1, 2, 2, 1, 1, 1, 1, 1
+     - Inputs on the group's tie, outputs open, dont_touch
+   * - SDFHx1 (the design's scan flop, LVT)
+     - 1
+     - On ``tx_clk``, D, SI and SE on the tie, left free for the tree
+   * - TIELOx1
+     - 1
+     - dont_touch, its net ``spare_*_low``
+
+Beside each of the three passthrough fences (entry, exit and relay) stand
+two more flops on ``rx_clk`` and a tie. Every spare cell is named
+``spare_*``, and the stitcher and the scan checks skip exactly those names.
+
+Run revc-6 (in the runs records) placed 555 spare cells, 0.9% of the
+64,991 placed cells. Its spare check found every standard cell within
+22.3 um of a group (95th percentile 15.7 um), and every group within 28.1 um
+of its nearest neighbour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Region
+     - Groups
+     - Cells
+     - Where
+   * - North region
+     - 16
+     - 224
+     - Above the macro row, x = 1.1 to 224.3 um
+   * - South band
+     - 8
+     - 112
+     - Below the macro row, around the entry fence
+   * - Buffer channels 0 to 3
+     - 3 each
+     - 42 each
+     - Between the macros of each pair
+   * - Register files' channel
+     - 3
+     - 42
+     - Between the two register-file columns
+   * - Entry, exit and relay fences
+     - (Rx pairs)
+     - 3 each
+     - Two ``rx_clk`` flops and a tie beside each fence
+
+By type the 555 cells are 78 INVx2, 39 BUFx4, 78 NAND2x1, 78 NOR2x1,
+39 AND2x2, 39 OR2x2, 39 AOI22x1, 39 OAI22x1, 39 XOR2x1, 45 SDFHx1 and
+42 TIELOx1. As routed, the core's utilization is 57.2% with the spares and
+56.8% without (52.6% and 52.2% as placed), and SLVT cells are 22.7% of the
+design's own 74,935 cells (logic, registers and hold cells, without spares,
+decap, fill and taps).
+
+Decap fill
+~~~~~~~~~~
+
+Decaps go into the rows' gaps after the repair on global routes and before
+detailed routing, since decaps added after routing can break spacing to
+wires. The power grid's analysis at SS ranks the rows by drop, so the
+densest switching gets decap first, and each cell is weighted by its width
+in sites (DECAPx10 22 sites down to DECAPx1 4). The level fills half of the
+free sites. Every decap keeps one free site on each side, because decaps
+carry M1 inside and the router needs those sites to reach neighbouring
+pins. Plain fill then takes every gap left after routing, so every row is
+filled. The ECO change count treats decaps as fill, so that a later
+metal-only ECO neither counts them in the instance total nor counts a moved
+decap as a changed cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Region (run revc-6)
+     - Decaps
+     - Area (um2)
+     - Fill
+     - Hold cells at global route
+     - Hold cells routed
+   * - North region
+     - 13,931
+     - 2,570.8
+     - 90,606
+     - 3,506
+     - 3,580
+   * - South band
+     - 2,894
+     - 532.4
+     - 15,022
+     - 924
+     - 965
+   * - Buffer channels 0 to 3
+     - 246, 353, 490, 1,321
+     - 43.3, 61.5, 89.0, 267.2
+     - 37,437 in all
+     - 2,404 in all
+     - 2,492 in all
+   * - Register files' channel
+     - 831
+     - 105.8
+     - 4,971
+     - 401
+     - 421
+   * - Beside and above the register files
+     - 718
+     - 188.9
+     - 5,128
+     - 83
+     - 85
+   * - Entry, exit and relay fences
+     - 135, 535, 30
+     - 20.5, 137.9, 6.9
+     - 1,960 in all
+     - 1,094, 153, 0
+     - 1,109, 157, 0
+   * - Whole block
+     - 21,484
+     - 4,024.3
+     - 155,124
+     - 8,565
+     - 8,809
+
+Checks
+~~~~~~
+
+``tests/check_spares.tcl`` (``make spare-check``) sorts the spares into
+groups and Rx pairs by name and reports the distance from each standard
+cell to its nearest group (largest and 95th percentile), the count by type
+and region, the groups per region against the lattice, each group's
+members, ties and flops, and the Rx pairs beside the fences. It writes the
+spare list of the hand-off (name, type, location and tied pins). Its fault
+run (``make spare-check-faults``) must fail on the layout with its spares
+removed, on a group that lost a cell, and on a spare gate whose input left
+its tie. The scan checks skip exactly the ``spare_*`` flops, and their
+fault runs include a spare flop stitched into a chain and an unchained
+design flop. ``make region-counts`` gives the table above.
