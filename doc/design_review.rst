@@ -506,3 +506,137 @@ Findings of the release 1.1 review
        hold a few picoseconds worse than the block alone.
      - The integration notes give both for every level.
      - Integration notes, "Closing conditions"
+
+Revision C
+----------
+
+The plan's section "Revision C: spare cells and decap fill" was read
+against the requirements, the rest of the plan, the sign-off command's
+documentation of spares, decap, fill and frozen tables, and the released
+layout scripts, settings and records. Each finding below has its fix in the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RC1
+     - serious
+     - The level file was read before the flow set the exit third, the
+       hold margins, the fill list and the scan settings, so a level file
+       that asked for the eastern third was overwritten. The second stage's
+       span and the floorplan check's exit band were fixed in the scripts,
+       and routing had no decap step.
+     - Defaults first, the level file last. The items that differ are
+       level settings, with revision A's values in its own file, and a step
+       that a level leaves out runs no command.
+     - revc-6's exits at x = 151.3 to 224.3 um with the fence under them
+       (floorplan check); rc1-3, the five released levels rebuilt with
+       release-6's digests
+   * - RC2
+     - serious
+     - Revision B met its Tx out budget only through three edits in its ECO
+       script, which revision A's stages do not make.
+     - The same edits as a step of revision C's placement, with the reset
+       paths repaired at 20 ps.
+     - Reset paths at placement, global route and as routed (runs record
+       "Revision C"); sign-off setup in ``func`` at SS, signoff-revc-3
+   * - RC3
+     - serious
+     - An aim of +10 ps of hold at FF had nothing behind it, since the flow
+       repaired to 10 ps and sign-off reads 4 to 5.5 ps less.
+     - Hold repaired to 16 ps on global routes and again on extracted
+       wires, with the hold cells counted by region at global route.
+     - Hold at FF in signoff-revc-3; hold cells by region in revc-5 against revision
+       A (runs record "Revision C")
+   * - RC4
+     - serious
+     - Spare flops made before the stitch would load chains with SE tied,
+       and made after it they fail scan coverage, unless recognised by a
+       tied SE, which would also excuse a design flop that lost its chain.
+     - Spares after the stitch, every spare named ``spare_*``, and the
+       stitcher and scan checks skip exactly those names.
+     - Scan shift and floorplan check on revc-5 in signoff-revc-3; the fault cases
+       of a stitched spare and of an unchained design flop
+   * - RC5
+     - serious
+     - CI took 26 min 39 s alone, and revision C would add an early run
+       and a third flow through placement.
+     - Revision C has only its early run in CI, and its layout checks run
+       with ``make signoff``'s own checks. A1's and B1's early runs, which
+       repeat A's and revision C's, and the patched bench's Verilator build
+       leave CI.
+     - ci-alone-2: 5 min 16 s alone at c2d767d, with the time of each step
+   * - RC6
+     - minor
+     - Spare groups inside the passthrough fences are illegal, and spare
+       flops on ``tx_clk`` alone leave no metal-only change of the
+       passthrough possible.
+     - The lattice steps around the fences, and two ``rx_clk`` flops stand
+       beside each fence.
+     - Spare count by type and region in the plan (revc-5)
+   * - RC7
+     - minor
+     - The change count took only FILLER cells as fill, so 21,213 decaps
+       would join the instance total of a later ECO and a moved decap
+       would count as a changed cell.
+     - The change count treats decaps as fill.
+     - ``make eco-changes-faults``: every decap moved passes, decaps
+       swapped for logic fail
+   * - RC8
+     - minor
+     - Two sign-off runs used about 34 and 40 GB with one build beside
+       them, and two builds beside them would come near 48 GB.
+     - ``make signoff`` builds one layout at a time beside two lanes of
+       sign-off runs.
+     - Open: the six-level ``make signoff`` has not run yet, so its peak
+       memory is not measured
+
+Findings of the release 1.2 review
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 33 22
+
+   * - #
+     - Finding
+     - Fix
+     - Covered by
+   * - a
+     - The requirements sign the design off with one ``make signoff`` run
+       that passes at every level, and release 1.2 ran ``make
+       signoff-eco`` on the two ECO levels only.
+     - ``make signoff`` builds all six levels and signs each off, in two
+       lanes of runs beside one build at a time.
+     - Open: not run yet (release 1.3)
+   * - b
+     - CI took 26 min 39 s alone and nothing was taken out.
+     - The repeated early runs and the patched bench's Verilator build
+       leave CI, and CI lists the time of each step.
+     - ci-alone-2: 5 min 16 s alone at c2d767d, with the time of each step
+   * - c
+     - The ECO picture was a zoomed patch with no die outline,
+       coordinates or scale, and marked about seven of A1's 24 added
+       cells.
+     - Both ECO levels' changes on the whole die with the die outline,
+       coordinates, a scale, an inset of the changed area, and added,
+       moved and resized cells marked apart.
+     - Pictures ``runs/cso_reva1_eco.png`` and ``runs/cso_revb1_eco.png``
+   * - d
+     - The new test had no oversize drop under back-pressure on Tx out, no
+       reset at exactly 1,152 segments or on Tx out in mid-packet, one
+       seed, and the ``SUM_ENGINES`` sweep was not run on the patched
+       sources.
+     - ``largest_backpressure`` and ``largest_tx_reset`` in the patched
+       bench, the three new tests at seeds 1 to 3 as well, and the sweep
+       on the patched sources.
+     - eco-bench-4, eco-bench-released-3, eco-bench-faults-2,
+       eco-engines-2 and largest-seeds-1 and -2 (runs record "Functional
+       ECO"). The sign-off bench takes two of the three new tests, since
+       it allows twelve runs.

@@ -695,10 +695,16 @@ gone.
      - +6.1 ps
      - 23.9 / 10.9 ps
      - 19.2 / 8.8 ps
+   * - Revision C
+     - +12.2 ps (signoff-revc-3)
+     - +16.0 ps
+     - 21.3 / 9.8 ps
+     - 24.9 / 11.5 ps
 
 The flow's figures come from ``make closing-report`` on each level's routed
-layout (run closing-1, on the layouts of release-4 and of fn-eco-2), with the
-flow's own extraction. The transitions are those at the clock ports.
+layout (run closing-1, on the layouts of release-4 and of fn-eco-2, and
+closing-revc-1 on revc-6), with the flow's own extraction. The transitions
+are those at the clock ports.
 
 Functional ECO (revisions A1 and B1)
 ------------------------------------
@@ -714,6 +720,61 @@ file names as revision A's and the ECO's change list in
 is 24 new cells (22 gates and two hold buffers) and 21 removed in A1, and 22
 new and 21 removed in B1. The gates stand in the ingress in the north-west,
 beside the segment count's registers.
+
+Revision C
+----------
+
+Revision C (``cso_revc``) is the block for the chip's next full-mask
+tape-out. It has revision B1's function, revision B's ports, pins, budgets,
+modes and SDCs (``constraints/cso_revb_func.sdc`` and
+``constraints/cso_shift.sdc``), and revision A's outline, macro row, grid
+and bumps, so the chip takes it in place of revision B1 with the same
+constraints. The 560 exits stand in the eastern third of the north edge
+(x = 151.3 to 224.3 um) in revision B's order, and every other pin is where
+revision A has it. It gave SIGNOFF PASS in run signoff-revc-3. ``make
+LEVEL=cso_revc handoff`` builds its views into ``build/cso_revc/handoff/``
+with the same file names as revision A's, and ``make LEVEL=cso_revc
+handoff-check`` reads them back (handoff-revc-2, largest gap 0.83 ps).
+
+It is the first layout with spare cells and decap fill. Its views add
+``spare_cells.txt``, one line for each of the 555 spare cells (name, cell,
+lower left corner in um and tied pins), and ``decap_cells.txt``, the decap
+count by cell (21,484 in all). A metal-only change uses the spares and
+keeps them and the decaps in place. Each of the 39 groups holds two INVx2,
+a BUFx4, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, an AOI22x1, an
+OAI22x1, an XOR2x1 (RVT), an SDFHx1 on ``tx_clk`` and a TIELOx1 whose net
+(``spare_*_low``) ties every spare input. Beside each passthrough fence
+stand two more SDFHx1 on ``rx_clk`` and a tie. The spare flops are clocked
+from their tree, with D, SI and SE tied and Q open, and are on no scan
+chain. Every standard cell has a group within 22.5 um.
+
+Its clock insertion delays at the register clock pins, from the sign-off
+run's mean arrival at the port registers, are 270.1, 203.4 and 166.2 ps
+for ``tx_clk`` and 190.5, 145.8 and 120.8 ps for ``rx_clk`` at SS, TT and
+FF. Its functional models carry these reset bounds, in ps before the clock
+edge at the pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pin and edge
+     - SS
+     - TT
+     - FF
+   * - ``tx_rst_n`` rising, falling
+     - 502.3, 501.7
+     - 363.8, 366.9
+     - 293.9, 301.3
+   * - ``rx_rst_n`` rising
+     - 198.0
+     - 139.2
+     - 106.9
+
+Its static drop is 1.48% (10.4 mV) on ``VDD`` and 1.88% (13.2 mV) on
+``VSS`` at the south-east register file, and its power on the workload at
+TT 114.9 mW, both estimates (signoff-revc-3). Its DRC deck ran on 74 of the
+die's 368 windows.
 
 Compact derivative
 ------------------

@@ -8,7 +8,8 @@ Record column names the title of the record in this folder.
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them with ``--record``
 (release-1 for revisions A and B, signoff-compact-1 for the derivative,
-release-6 for revisions A1 and B1), for its record check to compare later
+release-6 for revisions A1 and B1, signoff-revc-3 for revision C), for
+its record check to compare later
 runs with. Revision B's
 rows (eco-r1 to eco-1, signoff-revb-1) count slack under revision B's
 budgets, which include the reset paths to the Tx out handshake.
@@ -546,3 +547,93 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Functional ECO
+   * - revc-1
+     - cfd6e56
+     - revision C placed, trial global route 3.1% of the die above 100%, over the entry rule's 2.5%; the first stage's repeaters in the south band
+     - +37.1
+     - 0
+     - n/a
+     - 0 (119% at most)
+     - n/a
+     - 9,870
+     - Revision C
+   * - revc-2, -3, -4
+     - fe2d0a2 and its drafts
+     - relay fence above the macro row: 2.3%, then 2.9% with the nets held from the placer, then 0.7% held through repair but setup -358 ps, as repair gave up in the placer's session
+     - +46.0, +29.6, -358
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - Revision C
+   * - revc-5r1, -5r2, -5r3, -5r4, -5
+     - fe2d0a2 to 5545bb8
+     - global placement in its own session (0.8%); routed with hold at 16 ps on global routes, then on extracted wires: hold at FF +16.0 ps in the flow, 0 router violations; SLVT 28.7%, over 25%
+     - +12.2 to +15.7
+     - 0
+     - +9.5 to +16.0
+     - 0
+     - 0
+     - n/a
+     - Revision C
+   * - signoff-revc-1, -2
+     - 5545bb8 and before
+     - whole sign-off on revc-5r2 and revc-5: stopped in every netlist check on a tie net named as its cell, and on 13 bench runs; the second run stopped after its timing checks when revc-5's SLVT share was found over 25%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Revision C
+   * - revc-6
+     - e5bccaa
+     - revision C routed with setup repaired to 10 ps at routing: SLVT 22.7%, hold at FF +16.0 ps in the flow, global route 1.0% above 100%, 0 router violations
+     - +10.9
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 10,081 design, 580 hold, 65 spare
+     - Revision C
+   * - signoff-revc-3
+     - e5bccaa
+     - make LEVEL=cso_revc signoff-level: SIGNOFF PASS, our own checks and the floorplan check pass
+     - +15.3 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - n/a
+     - 0 (74 of 368 windows)
+     - 10,726 (sign-off)
+     - Revision C
+   * - rc1-2, rc1-3
+     - 5545bb8, e5bccaa
+     - the five released levels rebuilt from the RTL, all 15 digests as release-6 and release-4
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - Revision C
+   * - ci-alone-2
+     - c2d767d
+     - .ci/run in a clean clone, empty home folder, nothing else running: green in 5 min 16 s, longest step the sign-off command's design checks (315 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Revision C
+   * - handoff-revc-2, closing-revc-1
+     - e5bccaa
+     - revision C's hand-off views with the spare list and decap count, read back with the largest gap 0.83 ps; clock port transitions and slacks for the integration notes
+     - +10.9 (flow)
+     - n/a
+     - +16.0 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - Revision C

@@ -84,3 +84,20 @@ cso_revb1,setup_slack_ns,0.022383
 cso_revb1,synth_cells,59097
 cso_revb1,timed_endpoints,49485
 cso_revb1,wire_length_um,686261
+cso_revc,bench_latency_cycles,11
+cso_revc,bench_steady_end_ns,4145.6
+cso_revc,bench_steady_start_ns,291.2
+cso_revc,bench_throughput_gbps,544.1
+cso_revc,cell_area_um2,10726.4
+cso_revc,core_area_um2,33271.1
+cso_revc,die_area_um2,34079.9
+cso_revc,excepted_endpoints,1044
+cso_revc,exceptions,8
+cso_revc,hold_slack_ns,0.012159
+cso_revc,max_delays_ns,1.941
+cso_revc,period_ns,0.941
+cso_revc,power_mw,114.898
+cso_revc,setup_slack_ns,0.015324
+cso_revc,synth_cells,59097
+cso_revc,timed_endpoints,49485
+cso_revc,wire_length_um,690401
