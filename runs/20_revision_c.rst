@@ -30,10 +30,21 @@ most 2.5% of the die above 100% of what detailed routing can fill) before
 any hold cell or decap was in. Revision A rebuilt at the same commit gave
 1.0%.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   revc-1  [INFO GRT-9011] Tightest area (127.7, 18.2) (130.0, 20.5) um: 119% of what detailed routing can fill; 3.1% of the die is above 100%.
-   A       [INFO GRT-9011] Tightest area (131.1, 6.8) (133.4, 9.1) um: 116% of what detailed routing can fill; 1.0% of the die is above 100%.
+   * - Trial global route at placement
+     - revc-1
+     - Revision A
+   * - Tightest area, of what detailed routing can fill
+     - 119% at (127.7, 18.2) um
+     - 116% at (131.1, 6.8) um
+   * - Share of the die above 100%
+     - 3.1%
+     - 1.0%
+   * - Overflow
+     - 0
+     - 0
 
 The congestion map showed red at the foot of the macros east of the entry
 fence, and the global routes' guides there told why. In a box at the
@@ -224,8 +235,8 @@ the Rx inputs' first stage (18), the Rx and Tx scan inputs (197) and Tx
 registers (25): extraction had read them up to 14 ps under their global
 routes' figures, as for ``rx_in_data[299]``, whose one hold cell left it
 at +8.2 ps with 396 ps of setup slack. The router's routed repair undid
-its only round (DPL-0002, a gap of 11 sites beside a decap that its fill
-could not close). A margin of 22 ps on global routes cost 4,600 cells and
+its only round, since its fill could not close a gap of 11 sites beside a
+decap. A margin of 22 ps on global routes cost 4,600 cells and
 still left the Rx inputs at +8.2 ps. The flow's own step on extracted wires
 (revc-5) added 304 hold cells, legalized only those, routed only their nets
 again, and left no violation.
