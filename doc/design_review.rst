@@ -594,8 +594,8 @@ plan.
        them, and two builds beside them would come near 48 GB.
      - ``make signoff`` builds one layout at a time beside two lanes of
        sign-off runs.
-     - Open: the six-level ``make signoff`` has not run yet, so its peak
-       memory is not measured
+     - release-8: about 37 GB at the peak of the six-level ``make
+       signoff`` (11,421 MB of 48,330 MB left), runs record "Release 1.3"
 
 Findings of the release 1.2 review
 ----------------------------------
@@ -614,7 +614,8 @@ Findings of the release 1.2 review
        signoff-eco`` on the two ECO levels only.
      - ``make signoff`` builds all six levels and signs each off, in two
        lanes of runs beside one build at a time.
-     - Open: not run yet (release 1.3)
+     - release-8: SIGNOFF PASS at all six levels in one run, 1 h 45 min
+       (runs record "Release 1.3")
    * - b
      - CI took 26 min 39 s alone and nothing was taken out.
      - The repeated early runs and the patched bench's Verilator build

@@ -637,3 +637,23 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Revision C
+   * - release-8
+     - f0773a2
+     - make signoff of all six levels in a clean clone beside the locked copies: SIGNOFF PASS at every level, our own checks pass, digests as released and as revc-6, 1 h 45 min, about 37 GB at the peak
+     - as each level's record
+     - 0
+     - as each level's record
+     - n/a
+     - 0 at every level
+     - n/a
+     - Release 1.3
+   * - handoff-6
+     - f0773a2
+     - make handoff handoff-check of all six levels in the release clone: 57 items pass, largest gap 0.83 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.3

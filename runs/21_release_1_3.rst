@@ -1,0 +1,118 @@
+Release 1.3
+===========
+
+Release 1.3 adds revision C to the five released levels. Its first run,
+release-8, signed off all six levels in one ``make signoff``, in a clean
+clone of commit f0773a2 placed beside the locked copies, with an empty home
+folder. The release bars of all six levels (``make release``) have not run
+yet, so the release is not complete.
+
+Six levels in one run
+---------------------
+
+``make signoff THREADS=6 SIGNOFF_JOBS=2`` (release-8) synthesized both
+netlists, built the six layouts one after the other and signed them off in
+two lanes, A, C and A1 in one and B, the derivative and B1 in the other,
+each run with ``--record`` and followed by our own checks. It took
+1 h 45 min 23 s, from 05:10:43 to 06:56:06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Sign-off run and our own checks
+   * - Revision A (``cso``)
+     - SIGNOFF PASS, own checks and their faults pass
+     - 20 min
+   * - Revision B (``cso_revb``)
+     - SIGNOFF PASS, own checks and floorplan check pass
+     - 20 min
+   * - Compact derivative
+     - SIGNOFF PASS, own checks and floorplan checks pass
+     - 20 min
+   * - Revision C (``cso_revc``)
+     - SIGNOFF PASS, own checks, spare check and floorplan checks pass
+     - 42 min
+   * - Revision A1 (``cso_reva1``)
+     - SIGNOFF PASS, own checks, change list and frozen table pass
+     - 39 min
+   * - Revision B1 (``cso_revb1``)
+     - SIGNOFF PASS, own checks, change list and frozen table pass
+     - 41 min
+
+.. code-block:: text
+
+   SIGNOFF PASS cso: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cso_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cso_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cso_revc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cso_revb1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS cso_reva1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   frozen_except: PASS signoff/cso_revb1.frozen.toml names 21 start cells
+   frozen_except: PASS signoff/cso_reva1.frozen.toml names 24 start cells
+   spare_check: PASS 39 groups and 6 Rx flops, 555 cells, design cells within 22.5 um of a group (95th percentile 15.9 um), neighbours within 28.1 um, 6_final.def (0 s)
+
+The machine's available memory, sampled every 30 s, fell to 11,421 MB of
+48,330 MB at its lowest (05:15:43, in the first round), so the peak use was
+about 37 GB, and the largest single process held 12.0 GB. Every level's
+``--record`` wrote the figures that ``runs/signoff.csv`` already held, so
+the file is unchanged.
+
+Digests
+-------
+
+SHA-256 of the final DEFs, netlists and GDS that release-8 built. The five
+released levels' equal release-6's and release-4's (runs record "Release
+1.2"), and revision C's equal those of revc-6, which signoff-revc-3 signed
+off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 27 28
+
+   * - Level
+     - ``6_final.def``
+     - ``6_final.v``
+     - ``6_final.gds``
+   * - A
+     - ``935f3d429cc8b3dae552453d7c55be7ba5edf350b08010c0728b1cfc5c2a9a0d``
+     - ``9e6a66491ad5bf4419b94e69cae75139431d478584185ac79dfa63640af6a168``
+     - ``ef1fa56c9fca386d0f97687e7241001fc045826707bee315e6f6c77a551bdb07``
+   * - B
+     - ``cfc35e066d75266c55e627dd813581601233c08a2f85b8440eb5436564fa04f9``
+     - ``801653b1924985275d105a296f3795280824863c2a437e937b535ca50fc256d5``
+     - ``e882b7c206e2ad2a05f7d97749fced72084cc1fd66095653c56224c44ba39915``
+   * - Compact
+     - ``9a51fa79d2f5ee5a8bfa37549a8e37f48e4cbffa14cde7fa822bdb736b28f820``
+     - ``1253e728fbc8c0b3e6c58d68e7acb204e0b1b0d6bb383599c3f63b13c184f179``
+     - ``97fafafe65d8d6088d88477493350ee9b58bb875fcafff55d17b4a33fd750602``
+   * - A1
+     - ``672df48473a4aeb1fa66c817785b55fd5308f541b5ff91ebb659714df44435d2``
+     - ``f5d56075bdf70d9795de6d6cad280d1e6b014b2c93f2d72a110f8a53fe11d7e4``
+     - ``874ed336c574e9d776a1d6117520159e4eaa2775872ff7ded5ae28c2c19b1732``
+   * - B1
+     - ``f9bdd2b8d22de81557117d10e9348349be2d70ed23f709efa480d622037bc48c``
+     - ``517a24ffb04ea8403b3fb55ea03abbf2972da4977e20d7a4f9125010ac5c5031``
+     - ``a68ed43cb3230b06f5b7d3aafebba77d905662ef99d8673c3817b64733ff1165``
+   * - C
+     - ``a9fa787efa43ec480d9f6a807163ded4eb5051ec625191b1741aef0ebd17abd0``
+     - ``f144f982e37c3db05e50367d813873233cd63b5f2a85fc3f79aae5e96e21b7af``
+     - ``c556dff93b48862938e215067b153da236abde32b998dc214817e46e5ebc3dca``
+
+Hand-off views
+--------------
+
+``make handoff handoff-check`` in the same clone (handoff-6), beside the
+sign-off runs of revision C and B1, built and read back the views of all
+six levels in 269 s, with a peak resident set of 961 MB: 57 items passed and
+none failed. The largest gap between a model and the flow was 0.83 ps
+(revision C, ``scan_out[13:0]``, max at SS), and revision C's views hold its
+spare list and decap count.
+
+Not run
+-------
+
+``make release`` of the six levels, which runs the release bars against
+these records, and its time, stay for a later session in a clean clone of
+the same commit.
