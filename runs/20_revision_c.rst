@@ -402,5 +402,6 @@ the runs here were not repeated at that commit, so how much of the
 difference comes from the steps taken out and how much from the machine
 is not known.
 
-What was not run: the six-level ``make signoff``, ``make release`` on
-revision C and the release clone of item 1.3, which stay for release 1.3 in a clean clone.
+The six-level ``make signoff`` in a clean clone then signed revision C off
+again with the other five levels (release-8, runs record "Release 1.3").
+``make release`` on revision C has not run.
