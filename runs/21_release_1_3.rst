@@ -4,8 +4,9 @@ Release 1.3
 Release 1.3 adds revision C to the five released levels. Its first run,
 release-8, signed off all six levels in one ``make signoff``, in a clean
 clone of commit f0773a2 placed beside the locked copies, with an empty home
-folder. The release bars of all six levels (``make release``) have not run
-yet, so the release is not complete.
+folder. The release bars of all six levels (``make release``, release-9)
+failed at every level on the lock check alone, because revision C1's newly
+locked limits were not yet copied, so the release is not complete.
 
 Six levels in one run
 ---------------------
@@ -110,9 +111,70 @@ none failed. The largest gap between a model and the flow was 0.83 ps
 (revision C, ``scan_out[13:0]``, max at SS), and revision C's views hold its
 spare list and decap count.
 
+Release bars
+------------
+
+Run release-9 was ``make release THREADS=6 SIGNOFF_JOBS=2`` in one clean
+clone of commit 3b59514 (the design of f0773a2 with the latency records
+corrected) beside the locked copies, with an empty home folder. It built
+all six levels one after the other and then ran the release bars in two
+lanes. The clone's 18 final DEFs, netlists and GDS have exactly the
+digests in the table above.
+
+Every level failed one check, the lock, and passed the rest:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cso_revb (not signed off): 29 passed; failed: lock; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cso (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cso_compact (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cso_revc (not signed off): 28 passed; failed: lock; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cso_reva1 (not signed off): 29 passed; failed: lock; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cso_revb1 (not signed off): 29 passed; failed: lock; not applicable: antenna, rebuilt, levels, faults
+
+The lock check's item names the cause:
+
+.. code-block:: text
+
+   files: 1 of 13 locked files are missing or changed: signoff/cso_revc1.limits.toml
+
+Revision C1's limits had been locked after commit 3b59514 and were not yet
+copied into the project. The copy is committed now, unchanged. The bars
+did not fail on the pending row ``latency_after_drop``, and no other check
+failed. The bars have not run again with the copy in place, so release 1.3
+is still not complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Report written
+   * - A (``cso``)
+     - FAIL, lock only
+     - 09:46
+   * - B (``cso_revb``)
+     - FAIL, lock only
+     - 09:44
+   * - Compact (``cso_compact``)
+     - FAIL, lock only
+     - 10:09
+   * - C (``cso_revc``)
+     - FAIL, lock only
+     - 10:26
+   * - A1 (``cso_reva1``)
+     - FAIL, lock only
+     - 10:52
+   * - B1 (``cso_revb1``)
+     - FAIL, lock only
+     - 11:05
+
+The run started at 09:16 and took 1 h 49 min 13 s, builds included. The
+machine's available memory, sampled every 30 s, fell to 16,722 MB of
+48,330 MB at its lowest (31,607 MB in use), and the largest process held
+10.6 GB.
+
 Not run
 -------
 
-``make release`` of the six levels, which runs the release bars against
-these records, and its time, stay for a later session in a clean clone of
-the same commit.
+The release bars again, with revision C1's limits copied.

@@ -657,3 +657,13 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Release 1.3
+   * - release-9
+     - 3b59514
+     - make release of all six levels in a clean clone beside the locked copies: every level fails the lock check alone (revision C1's limits not yet copied), digests as release-8, 1 h 49 min, 31.6 GB in use at the peak
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.3
