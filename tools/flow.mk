@@ -24,6 +24,10 @@ SYNTH_SUMMARY = grep -h "FLOW-040" $(BUILD)/logs/1_synth.log
 ECO_SYNTH = SIGNOFF_DIR=$(SIGNOFF_DIR) $(GATESYN) tools/synth.tcl out $(ECO_DIR) sum_engines $(SUM_ENGINES) design $(ECO_DESIGN)
 ECO_SYNTH_SUMMARY = grep -h "FLOW-040" $(ECO_DIR)/logs/1_synth.log
 
+# Revision C1's sources, with the second patch
+C1_SYNTH = SIGNOFF_DIR=$(SIGNOFF_DIR) $(GATESYN) tools/synth.tcl out $(C1_DIR) sum_engines $(SUM_ENGINES) design $(C1_DESIGN)
+C1_SYNTH_SUMMARY = grep -h "FLOW-040" $(C1_DIR)/logs/1_synth.log
+
 # Layout, run by the rules of tools/layout.mk
 PNR = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 
