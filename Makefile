@@ -17,6 +17,15 @@ ECO_SOURCES := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_NETLIST := $(ECO_DIR)/1_synth.v
 
+# Revision C1 takes a second patch on top of the first, in a copy of its
+# own, and that copy's synthesis
+REVC1 := $(TOP)_revc1
+C1_DIR := build/eco_c1
+C1_PATCH := eco/latency_after_drop.patch
+C1_SOURCES := $(C1_DIR)/src
+C1_DESIGN := $(C1_DIR)/design.json
+C1_NETLIST := $(C1_DIR)/1_synth.v
+
 # Each ECO level's start level and constraints. The patch's plan looks for
 # the change's edge in the fan-out of the segment count, whose values near
 # the limit the random vectors favour.
@@ -87,7 +96,7 @@ build/eco/sums/%.sha256: % FORCE
 	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
 
 # Settings that are not files get a stamp of their own
-$(sort $(BUILD)/synth.settings build/eco/synth.settings): FORCE
+$(sort $(BUILD)/synth.settings build/eco/synth.settings $(C1_DIR)/synth.settings): FORCE
 	@mkdir -p $(@D)
 	@echo "SUM_ENGINES=$(SUM_ENGINES) $(SYNTH_VERSION)" | cmp -s - $@ 2>/dev/null || \
 	    echo "SUM_ENGINES=$(SUM_ENGINES) $(SYNTH_VERSION)" > $@
@@ -128,6 +137,32 @@ $(ECO_NETLIST): $(call eco_sum,$(ECO_DESIGN) $(ECO_RTL_FILES) tools/synth.tcl co
 	$(ECO_SYNTH) > $(ECO_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/1_synth.log; exit 1; }
 	cp constraints/$(TOP)_func.sdc $(ECO_DIR)/1_synth.sdc
 	@$(ECO_SYNTH_SUMMARY)
+
+# Revision C1's sources: the second patch on a copy of the first's
+C1_RTL_FILES := $(addprefix $(C1_SOURCES)/,$(RTL_FILES))
+C1_TB_FILES := $(addprefix $(C1_SOURCES)/,$(TB_FILES))
+
+.PHONY: c1-sources c1-synth
+
+c1-sources: $(C1_DESIGN)
+
+$(C1_DESIGN): $(call eco_sum,$(ECO_DESIGN) $(ECO_RTL_FILES) $(ECO_TB_FILES) $(C1_PATCH) eco/design.py design.json)
+	@rm -rf $(C1_SOURCES)
+	@mkdir -p $(C1_SOURCES)
+	@cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(C1_SOURCES)/
+	cd $(C1_SOURCES) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/$(C1_PATCH)
+	python3 eco/design.py design.json $(C1_SOURCES) $@
+
+$(C1_RTL_FILES) $(C1_TB_FILES): $(C1_DESIGN) ;
+
+c1-synth: $(C1_NETLIST)
+
+$(C1_NETLIST): $(call eco_sum,$(C1_DESIGN) $(C1_RTL_FILES) tools/synth.tcl constraints/$(TOP)_func.sdc) \
+               $(C1_DIR)/synth.settings
+	@mkdir -p $(C1_DIR)/logs
+	$(C1_SYNTH) > $(C1_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(C1_DIR)/logs/1_synth.log; exit 1; }
+	cp constraints/$(TOP)_func.sdc $(C1_DIR)/1_synth.sdc
+	@$(C1_SYNTH_SUMMARY)
 
 # The patched bench on the patched RTL, every test and the new ones, the new
 # ones again at seeds 1 to 3, and on the released RTL, where each run of a
