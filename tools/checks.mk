@@ -224,12 +224,14 @@ slvt-share-faults: tests/cases/slvt_heavy.v tests/cases/slvt_garbled.v
 # wiring, with the list of every spare for the hand-off views
 SPARE_CHECK := tests/check_spares.tcl tests/layout_regions.tcl flow/config.tcl flow/levels/$(LEVEL).tcl
 SPARE_LIST ?= $(OWN_DIR)/spare_cells.txt
+# An ECO level names the spares it wired and the pins it tied
+ECO_SPARE_LIST ?=
 
-spare-check: $(CHECK_LAYOUT_DEF) $(SPARE_CHECK)
+spare-check: $(CHECK_LAYOUT_DEF) $(SPARE_CHECK) $(ECO_SPARE_LIST)
 	@mkdir -p $(OWN_DIR)
 	@started=$$(date +%s); \
-	CHECK_DEF=$(CHECK_LAYOUT_DEF) SPARE_LIST=$(SPARE_LIST) $(PNR) -log $(OWN_DIR)/check_spares.log \
-	    tests/check_spares.tcl > /dev/null; status=$$?; \
+	CHECK_DEF=$(CHECK_LAYOUT_DEF) SPARE_LIST=$(SPARE_LIST) ECO_SPARES=$(ECO_SPARE_LIST) $(PNR) \
+	    -log $(OWN_DIR)/check_spares.log tests/check_spares.tcl > /dev/null; status=$$?; \
 	seconds=$$(( $$(date +%s) - started )); \
 	grep -h "^PASS\|^FAIL\|^spares_by_\|^check_spares:" $(OWN_DIR)/check_spares.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^check_spares: PASS" $(OWN_DIR)/check_spares.log; then \
