@@ -61,6 +61,19 @@ SPARES := 1
 # Global placement in a session of its own, as flow/place.tcl explains
 PLACE_SESSIONS := 2
 endif
+# Revision C1 rewires revision C's routed database to the fixed sources,
+# keeping its scan chains and constraints
+ifeq ($(LEVEL),$(REVC1))
+C1_LEVEL := 1
+LAYOUT_SDC := constraints/$(TOP)_revb_func.sdc
+SCAN_CHAINS := build/$(REVC)/scan_chains.txt
+SYNTH_NETLIST := $(C1_NETLIST)
+OWN_RTL = $(C1_RTL_FILES)
+OWN_MODEL := $(C1_SOURCES)/tb/cso_model_pkg.sv
+OWN_DIR := build/own-checks-$(LEVEL)
+SPARES := 1
+ECO_SPARE_LIST := $(BUILD)/reports/7_eco_spares.txt
+endif
 # The RTL's default, so that netlist, bench and equivalence agree unless make says otherwise
 SUM_ENGINES ?= $(shell sed -n 's/.*parameter int SUM_ENGINES = \([0-9]\).*/\1/p' rtl/cso.sv)
 
@@ -238,6 +251,59 @@ eco-sim-engines: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory sim-engines SIM_DIR=$(ECO_DIR)/engines SIM_RTL="$(ECO_RTL_FILES)" \
 	    SIM_TOP_RTL=$(ECO_SOURCES)/rtl/cso.sv SIM_BENCH="$(ECO_BENCH)" SIM_TESTS="$(ECO_TESTS)"
 
+# Revision C1's seed runs: the functional ECO's three tests and the latency
+# test at seeds 1 to 60 in both simulators, on the fixed sources, or on
+# revision C's with C1_SEED_SOURCES=revc. Both take the fixed sources' bench.
+C1_SEED_SOURCES ?= fixed
+C1_SEED_RTL = $(if $(filter revc,$(C1_SEED_SOURCES)),$(ECO_RTL_FILES),$(C1_RTL_FILES))
+C1_SEED_RUNS := $(foreach seed,$(shell seq 1 60),$(addsuffix :$(seed),$(ECO_NEW_TESTS) latency))
+C1_SEED_DIR = $(C1_DIR)/seeds-$(C1_SEED_SOURCES)
+C1_BENCH := $(addprefix $(C1_SOURCES)/,tb/cso_model_pkg.sv tb/cso_tb.sv tb/cso_rtl_checks.sv)
+
+.PHONY: c1-seeds c1-seeds-sim c1-seeds-verilator
+
+c1-seeds: $(C1_DESIGN)
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 c1-seeds-sim c1-seeds-verilator || status=1; \
+	for simulator in sim verilator; do \
+	    summary=$(C1_SEED_DIR)/$$simulator.txt; \
+	    echo "$$simulator: $$(grep -c ': pass' $$summary) of $(words $(C1_SEED_RUNS)) runs pass"; \
+	    grep ': FAIL' $$summary | head -20; \
+	done; \
+	[ $$status = 0 ] && echo "c1_seeds: PASS $(C1_SEED_SOURCES) sources, $(words $(C1_SEED_RUNS)) runs in each simulator" \
+	    || { echo "c1_seeds: FAIL $(C1_SEED_SOURCES) sources"; exit 1; }
+
+c1-seeds-sim: $(C1_DESIGN)
+	@mkdir -p $(C1_SEED_DIR)
+	@$(MAKE) --no-print-directory sim SIM_DIR=$(C1_SEED_DIR)/sim SIM_RTL="$(C1_SEED_RTL)" SIM_BENCH="$(C1_BENCH)" \
+	    SIM_TESTS="$(C1_SEED_RUNS)" SIM_THREADS=2 > $(C1_SEED_DIR)/sim.txt 2>&1
+
+c1-seeds-verilator: $(C1_DESIGN)
+	@mkdir -p $(C1_SEED_DIR)
+	@$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(C1_SEED_DIR)/verilator SIM_RTL="$(C1_SEED_RTL)" \
+	    SIM_BENCH="$(C1_BENCH)" SIM_TESTS="$(C1_SEED_RUNS)" SIM_THREADS=2 > $(C1_SEED_DIR)/verilator.txt 2>&1
+
+# Revision C1's own checks on bad inputs: the two ties alone must fail the
+# mapping's proof, and the spare check must fail on revision C1's layout
+# without the stage's list of tied pins and with a wrong one
+C1_FAULT_DIR := build/$(REVC1)/faults
+
+.PHONY: c1-faults
+
+c1-faults:
+	@mkdir -p $(C1_FAULT_DIR)
+	@$(MAKE) --no-print-directory LEVEL=$(REVC1) c1-mapping-fault
+	@for case in none:- wrong:tests/cases/c1_eco_spares_wrong.txt; do \
+	    name=$${case%%:*}; list=$${case#*:}; [ "$$list" = - ] && list=; \
+	    if LEVEL=$(REVC1) CHECK_DEF=build/$(REVC1)/6_final.def SPARE_LIST=$(C1_FAULT_DIR)/spares_$$name.txt ECO_SPARES=$$list \
+	        $(PNR) -log $(C1_FAULT_DIR)/spares_$$name.log tests/check_spares.tcl > /dev/null; then \
+	        echo "c1_faults: FAIL the spare check passed with the list $$name"; exit 1; fi; \
+	    grep -q "^FAIL spare_ties" $(C1_FAULT_DIR)/spares_$$name.log \
+	        || { echo "c1_faults: FAIL no spare_ties failure with the list $$name"; exit 1; }; \
+	    echo "list $$name: $$(grep -h '^FAIL spare_ties' $(C1_FAULT_DIR)/spares_$$name.log | cut -c1-160)"; \
+	done
+	@echo "c1_faults: PASS the ties alone fail the proof, and the spare check fails without the list and with a wrong one"
+
 # Layout, from tools/layout.mk
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACED_DEF)
@@ -313,15 +379,23 @@ $(foreach level,$(ECO_LEVELS) $(REVC),$(eval $(call early_eco,$(level))))
 
 early-eco: $(foreach level,$(ECO_LEVELS) $(REVC),$(BUILD)/signoff-early-$(level)/pass)
 
+# Revision C1's constraints and fixed synthesis on revision A's placed layout
+$(BUILD)/signoff-early-$(REVC1)/pass: $(call sum,$(PLACED_DEF) constraints/$(TOP)_revb_func.sdc constraints/$(TOP)_shift.sdc \
+                                      signoff/$(REVC1).toml signoff/$(REVC1).limits.toml signoff/pending) \
+                                    $(C1_NETLIST)
+	$(SIGNOFF) run signoff/$(REVC1).toml -j $(THREADS) --early $(PLACED_DEF) --out $(@D)
+	touch $@
+
 # The patched sources in CI: the patch applies, the patched bench passes on
 # the patched RTL in the simulator, the patched RTL synthesizes, and revision
-# C's constraints pass the early sign-off. A1's and B1's early runs would
+# C's constraints pass the early sign-off, and so do revision C1's with its
+# fixed synthesis. A1's and B1's early runs would
 # repeat revision A's and revision C's, with the same placed layout,
 # constraints and budgets, so CI leaves them to make early-eco. The same
 # bench in Verilator (make eco-bench) took eight minutes, most of it the
 # build, and the sign-off runs of A1, B1 and revision C run it on the
 # patched RTL and netlists.
-eco-check: eco-sim $(BUILD)/signoff-early-$(REVC)/pass
+eco-check: eco-sim $(BUILD)/signoff-early-$(REVC)/pass $(BUILD)/signoff-early-$(REVC1)/pass
 
 # Sources, bench, coverage and mutants
 design-check:
@@ -356,7 +430,7 @@ rtl-checks-faults:
 REVB_OWN = OWN_DIR=build/own-checks-revb CHECK_DEF_DIR=$(REVB_BUILD) CHECK_LAYOUT_DEF=$(REVB_FINAL_DEF) \
            FOURSTATE_GATES=6_final
 SIGNOFF_JOBS ?= 2
-SIGNOFF_LEVELS := $(TOP) $(TOP)_revb $(REVC) $(TOP)_compact $(ECO_LEVELS)
+SIGNOFF_LEVELS := $(TOP) $(TOP)_revb $(REVC) $(TOP)_compact $(ECO_LEVELS) $(REVC1)
 SIGNOFF_STATUS := build/signoff-status
 
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix release-run-,$(SIGNOFF_LEVELS)) \
@@ -373,6 +447,8 @@ build-$(TOP)_reva1: | build-$(TOP)_compact
 	$(MAKE) --no-print-directory LEVEL=$(TOP)_reva1 gds
 build-$(TOP)_revb1: | build-$(TOP)_reva1
 	$(MAKE) --no-print-directory LEVEL=$(TOP)_revb1 gds
+build-$(REVC1): | build-$(TOP)_revb1
+	$(MAKE) --no-print-directory LEVEL=$(REVC1) gds
 build-all: $(addprefix build-,$(SIGNOFF_LEVELS))
 
 # Two lanes of runs, each run after its own level's build and after the run
@@ -382,10 +458,11 @@ signoff-run-$(REVC): | signoff-run-$(TOP)
 signoff-run-$(TOP)_reva1: | signoff-run-$(REVC)
 signoff-run-$(TOP)_compact: | signoff-run-$(TOP)_revb
 signoff-run-$(TOP)_revb1: | signoff-run-$(TOP)_compact
+signoff-run-$(REVC1): | signoff-run-$(TOP)_reva1
 
 # The patched sources and their synthesis are made once here, before the
 # levels' runs start side by side and read them.
-signoff: $(ECO_NETLIST)
+signoff: $(ECO_NETLIST) $(C1_NETLIST)
 	@rm -rf $(SIGNOFF_STATUS)
 	@mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory -j $(shell expr $(SIGNOFF_JOBS) + 1) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
@@ -419,14 +496,16 @@ signoff-run-$(TOP)_revb:
 signoff-run-$(TOP)_compact:
 	@$(call signoff_verdict,$(TOP)_compact,$(COMPACT_MAKE) signoff-level || status=1)
 
-$(addprefix signoff-run-,$(REVC) $(ECO_LEVELS)): signoff-run-%:
+$(addprefix signoff-run-,$(REVC) $(ECO_LEVELS) $(REVC1)): signoff-run-%:
 	@$(call signoff_verdict,$*,$(MAKE) --no-print-directory LEVEL=$* signoff-level || status=1)
 
 # One level alone: the whole sign-off with its record, and our own checks on
 # its routed netlist, with utilization and aspect judged on its placed layout.
 # An ECO level has no placed layout of its own, and adds its change list and
 # the check of its [frozen] table.
-ifeq ($(ECO_LEVEL),)
+ifneq ($(C1_LEVEL),)
+LEVEL_CHECKS := floorplan-check-routed eco-changes
+else ifeq ($(ECO_LEVEL),)
 LEVEL_CHECKS := floorplan-check floorplan-check-routed
 else
 LEVEL_CHECKS := floorplan-check-routed eco-changes frozen-except
@@ -441,7 +520,7 @@ signoff-level: $(FINAL_DEF) $(FINAL_GDS)
 
 # The release bars on every level, once make signoff has recorded their
 # figures in runs/signoff.csv
-release: $(ECO_NETLIST)
+release: $(ECO_NETLIST) $(C1_NETLIST)
 	$(MAKE) --no-print-directory build-all
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix release-run-,$(SIGNOFF_LEVELS))
 
@@ -455,7 +534,7 @@ release-run-$(TOP):
 release-run-$(TOP)_revb:
 	$(SIGNOFF_RUN_REVB) --release --out build/signoff-release/$(TOP)_revb
 
-$(addprefix release-run-,$(TOP)_compact $(REVC) $(ECO_LEVELS)): release-run-%:
+$(addprefix release-run-,$(TOP)_compact $(REVC) $(ECO_LEVELS) $(REVC1)): release-run-%:
 	$(MAKE) --no-print-directory LEVEL=$* release-level
 
 release-level: $(FINAL_DEF) $(FINAL_GDS)
@@ -475,7 +554,12 @@ own-checks-revb: $(REVB_FINAL_DEF)
 # functional ECO level's, with every instance named, from its own. The count
 # goes with the level's hand-off views.
 ECO_LIMIT_PCT := 3
-ifeq ($(ECO_LEVEL),)
+ifneq ($(C1_LEVEL),)
+ECO_CHANGES := $(BUILD)/eco_changes.txt
+ECO_BEFORE := build/$(REVC)/6_final.def
+ECO_AFTER := $(FINAL_DEF)
+ECO_LIST := --list
+else ifeq ($(ECO_LEVEL),)
 ECO_CHANGES := $(REVB_BUILD)/eco_changes.txt
 ECO_BEFORE := $(FINAL_DEF)
 ECO_AFTER := $(REVB_FINAL_DEF)

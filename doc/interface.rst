@@ -459,6 +459,15 @@ waits for it. For example, a 1-beat packet taken right after a 150-beat one
 leaves about 150 cycles later, while the same packet taken on its own leaves
 within 11.
 
+Revisions A, B, A1, B1 and C and the compact derivative miss this by one
+cycle in one case. When a packet follows a dropped oversize packet and the
+packets ahead of the drop finish leaving just as its record arrives, about
+nine cycles after its last beat, the packet behind the drop can leave after
+12 cycles. The read side then read the dropped packet's own first row while
+it waited for the record, over the next packet's row that was already
+staged. Revision C1 reads the next packet's first row for as long as a
+dropped head waits, and meets the limit in that case too.
+
 The block takes one beat per cycle without a break for as long as
 ``tx_out_ready`` stays high, for any mix of packets of 42 bytes or more
 (an Ethernet, IPv4 and UDP header with no payload). Shorter packets are

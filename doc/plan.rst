@@ -223,9 +223,14 @@ packet (the second or third after the head), the read goes to the first row
 of the packet after it instead, because the skip takes the cycle in which
 the drop's beats would have gone. The drop's first beat is still sent when
 its start is shared, and this comes from the start queue rather than from
-the records, which arrive too late in the cycle for the macro address. A marked head that waits for its record
-with its first beat already in R2 has the next packet's first row read in
-the meantime. For example, with a 104-byte packet queued behind a
+the records, which arrive too late in the cycle for the macro address. A
+marked head that waits for its record has the next packet's first row read
+in the meantime, since a marked head is always skipped and none of its rows
+is needed. Up to revision C this was done only when the head's first beat
+was already in R2. Otherwise the read side read the head's own first row,
+which could throw away a row that the step over the drop had already
+staged, and the skip's read then fell on a write slot, one cycle late.
+Revision C1 drops that condition. For example, with a 104-byte packet queued behind a
 9,600-byte one and followed by a dropped 9,601-byte packet, the packet
 after the drop leaves 2 cycles after the 104-byte packet's last beat.
 Each bank of the store keeps a two-entry queue in
@@ -317,8 +322,9 @@ such packets back to back in one write phase) is written two cycles later
 and leaves at edge 10. The rule of 11 cycles leaves one cycle of margin.
 The bench measured 11 as the largest latency of a packet that does not wait
 behind another (the latency and workload runs), and 12 for a packet that
-follows a dropped packet, whose row is read only once the drop is known.
-That case is an open miss.
+follows a dropped packet when the packets ahead finish leaving as the
+drop's record arrives. That case is a miss of every released level, and
+revision C1 fixes it (section "Revision C1" below).
 
 Memories
 --------
@@ -1571,3 +1577,75 @@ removed, on a group that lost a cell, and on a spare gate whose input left
 its tie. The scan checks skip exactly the ``spare_*`` flops, and their
 fault runs include a spare flop stitched into a chain and an unchained
 design flop. ``make region-counts`` gives the table above.
+
+Revision C1: latency behind a dropped packet
+--------------------------------------------
+
+Revision C1 brings the packet behind a dropped packet within 11 cycles on
+revision C's routed database. The RTL change is one term: ``look_second``
+no longer asks for ``preloaded`` (the second patch,
+``eco/latency_after_drop.patch``, applied after the first to a copy of the
+sources in ``build/eco_c1``). Only ``cso_revc1`` takes it.
+
+Mapping
+~~~~~~~
+
+In revision C's netlist the inverted ``preloaded`` reaches the row select
+through two copies of the term (OR4 ``_091592_`` and OR3 ``remap23658``),
+and both pins go to a spare group's tie-low net. That alone is not the
+fix. The read row is one adder shared by ``needed`` and ``second_target``,
+and synthesis folded the select into bit 0 (``_097272_``) on the grounds
+that the select implied ``preloaded``, so the increment was taken as 1
+whenever the second packet's row was chosen. With the ties alone, 72 inputs
+still differ on random vectors, among them every macro address bit and
+``read_row_issued[8]``. The fixed bit 0 depends on the select in both
+polarities:
+
+``bit0 = ~((select & _046780_) | (~select & _037450_) | ~pointer[0])``
+
+so it needs a gate that the select enters. No existing net can take the
+place of ``_086982_`` pin A1 or ``_097272_`` pin B, since a search over
+every net of the layout at each pin found none. Three mappings were tried, each proved
+before layout, and the first two that use spare gates put a gate and about
+30 um of wire on the select's way to the macro address, where revision C
+had 10.9 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Mapping
+     - Proof
+     - Setup at the macro address, SS
+   * - Two ties alone
+     - Fails: 72 inputs differ
+     - Not laid out
+   * - Ties, spare INV and AOI22 into ``_097272_`` pin B
+     - Proved
+     - -21.0 ps
+   * - Ties, spare OR2 ahead of ``_086982_`` pin A1
+     - Proved
+     - -38.5 ps
+
+So revision C1 takes the fallback. A new AOI221x1 (SLVT) computes bit 0 in
+a free site beside ``_097272_``, which stays in place and drives nothing,
+and the two ties stay on spare group ``spare_north_g7``. No start cell is
+moved, removed or resized. The change is not metal-only, since it adds one
+cell, so the [frozen] table keeps placement instead of the base layers.
+``eco/latency_after_drop.mapping`` holds the change, and
+``flow/eco_spares.py --mapping`` checks it on 4,096 random vectors and
+proves every register, macro and port input that it reaches equal to the
+fixed synthesis with the solver, before ``flow/eco_rewire.tcl`` makes it
+on revision C's database and reroutes the touched nets only.
+
+Checks
+~~~~~~
+
+The sign-off bench's latency test holds the directed cases behind a drop.
+``make c1-seeds`` runs the functional ECO's three tests and the latency
+test at seeds 1 to 60 in both simulators, on the fixed sources or, with
+``C1_SEED_SOURCES=revc``, on revision C's. The spare check reads the
+stage's list of tied pins and used spares and reports spares by type as
+used or unused. ``make c1-faults`` must see the two ties alone fail the
+proof, and the spare check fail on revision C1's layout without the list
+and with a wrong one.

@@ -36,6 +36,187 @@ def lef_masters(lef_files):
     return names
 
 
+def read_mapping(path):
+    """Ties, spare gates and moved pins, one to a line."""
+    ties, spares, moves, new = [], [], [], []
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        kind = words[0]
+        if kind == "tie" and len(words) == 4 and words[3] in ("low", "high"):
+            ties.append((words[1], words[2], words[3]))
+        elif kind in ("spare", "new") and len(words) >= 4:
+            pins = dict(word.split("=", 1) for word in words[3:])
+            (spares if kind == "spare" else new).append((words[1], words[2], pins))
+        elif kind == "move" and len(words) == 4:
+            moves.append((words[1], words[2], words[3]))
+        else:
+            raise SystemExit(f"eco_spares: {path}:{number} is not a tie, spare, new or move line: {line.strip()}")
+    return ties, spares, moves, new
+
+
+def apply_mapping(netlist, directions, ties, spares, moves):
+    """The mapping applied to the netlist in memory; returns the cells it touched."""
+    touched = set()
+
+    def reconnect(name, pin, net):
+        if name not in netlist.cells:
+            raise SystemExit(f"eco_spares: the mapping names {name}, which the start netlist lacks")
+        master, pins = netlist.cells[name]
+        if pin not in pins or directions[master][pin] == "OUTPUT":
+            raise SystemExit(f"eco_spares: {name}/{pin} is no connected input of {master}")
+        netlist.loads[pins[pin]].remove((name, pin))
+        pins[pin] = net
+        netlist.loads[net].append((name, pin))
+        touched.add(name)
+
+    for name, pin, level in ties:
+        reconnect(name, pin, "1'b1" if level == "high" else "1'b0")
+    for name, master, pins in spares:
+        if master not in directions:
+            raise SystemExit(f"eco_spares: no cell {master} for spare {name}")
+        if set(pins) != set(directions[master]) - {"VDD", "VSS"}:
+            raise SystemExit(f"eco_spares: spare {name} must connect every pin of {master}")
+        netlist.cells[name] = (master, dict(pins))
+        for pin, net in pins.items():
+            if directions[master][pin] == "OUTPUT":
+                if net in netlist.driver:
+                    raise SystemExit(f"eco_spares: spare {name} drives {net}, which has a driver")
+                netlist.driver[net] = (name, pin)
+            else:
+                netlist.loads[net].append((name, pin))
+        touched.add(name)
+    for name, pin, net in moves:
+        reconnect(name, pin, net)
+    return touched
+
+
+def prove_mapping(args, start, fixed, start_ends, fixed_ends, common, directions, functions):
+    """The mapped start netlist against the fixed one: every input on random
+    vectors, then the solver on every input that differed or that the mapping
+    reaches."""
+    random.seed(1)
+    mask = (1 << args.vectors) - 1
+    before = Simulation(start, directions, functions, {}, mask)
+    fixed_values = Simulation(fixed, directions, functions, before.leaves, mask)
+    differed = [key for key in common if before.value[start_ends[key]] != fixed_values.value[fixed_ends[key]]]
+    print(f"eco_spares: {len(differed)} inputs differ before the mapping on {args.vectors} vectors", flush=True)
+
+    ties, spares, moves, new = read_mapping(args.mapping)
+    touched = apply_mapping(start, directions, ties, spares + new, moves)
+    after = Simulation(start, directions, functions, before.leaves, mask)
+    wrong = [key for key in common if after.value[start_ends[key]] != fixed_values.value[fixed_ends[key]]]
+    print(f"eco_spares: {len(wrong)} inputs differ after the mapping ({len(ties)} ties, {len(spares)} spare gates, "
+          f"{len(new)} new cells, {len(moves)} moved pins)", flush=True)
+    for key in wrong[:10]:
+        print(f"eco_spares: still differs {key[0]}/{key[1]}")
+
+    # Inputs that the touched cells reach, and every one that differed
+    fanout = defaultdict(set)
+    for net, load_pins in start.loads.items():
+        for name, _ in load_pins:
+            master, pins = start.cells[name]
+            if not is_sequential(master):
+                fanout[net].update(n for p, n in pins.items() if directions[master][p] == "OUTPUT")
+    endpoint_keys = defaultdict(list)
+    for key in common:
+        endpoint_keys[start_ends[key]].append(key)
+    reached = set(differed)
+    work = [n for name in touched for p, n in start.cells[name][1].items()
+            if directions[start.cells[name][0]][p] == "OUTPUT"]
+    work += [n for name in touched for p, n in start.cells[name][1].items() if n in start_ends.values()]
+    seen = set(work)
+    while work:
+        net = work.pop()
+        reached.update(endpoint_keys.get(net, []))
+        for load in fanout[net]:
+            if load not in seen:
+                seen.add(load)
+                work.append(load)
+    for name in touched:
+        master, pins = start.cells[name]
+        if is_sequential(master):
+            reached.update(key for key in common if key[0] == name)
+
+    verdict = solve(start, fixed, start_ends, fixed_ends, sorted(reached), directions, args.proof_seconds)
+    print(f"eco_spares: the solver compared {len(reached)} inputs, {len(differed)} of which differed before: "
+          f"{verdict}", flush=True)
+    for key in sorted(differed):
+        print(f"eco_spares: mended {key[0]}/{key[1]}")
+    if wrong or verdict != "unsat":
+        raise SystemExit("eco_spares: FAIL the mapping does not give the fixed netlist's next state")
+    print(f"eco_spares: PASS the mapping is proved on all {len(reached)} inputs that it reaches or that differed")
+
+    with open(args.plan, "w") as handle:
+        handle.write(f"# Written by flow/eco_spares.py from {args.mapping}, proved against {args.fixed}\n")
+        handle.write("set plan_ties {}\nset plan_spares {}\nset plan_new {}\nset plan_moves {}\n")
+        for name, pin, level in ties:
+            handle.write(f"lappend plan_ties [list {tcl_word(name)} {tcl_word(pin)} {level}]\n")
+        for name, master, pins in spares:
+            words = " ".join(f"{tcl_word(p)} {tcl_word(n)}" for p, n in sorted(pins.items()))
+            handle.write(f"lappend plan_spares [list {tcl_word(name)} {tcl_word(master)} [list {words}]]\n")
+        for name, master, pins in new:
+            words = " ".join(f"{tcl_word(p)} {tcl_word(n)}" for p, n in sorted(pins.items()))
+            handle.write(f"lappend plan_new [list {tcl_word(name)} {tcl_word(master)} [list {words}]]\n")
+        for name, pin, net in moves:
+            handle.write(f"lappend plan_moves [list {tcl_word(name)} {tcl_word(pin)} {tcl_word(net)}]\n")
+
+
+def solve(start, fixed, start_ends, fixed_ends, keys, directions, seconds):
+    """unsat when no register and port values make any of the inputs differ."""
+    lines = []
+    leaf_names = {}
+    terms = {}
+
+    def leaf(key):
+        if key not in leaf_names:
+            leaf_names[key] = f"l{len(leaf_names)}"
+            lines.append(f"(declare-const {leaf_names[key]} Bool)")
+        return leaf_names[key]
+
+    def net_term(netlist, side, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (side, current) in terms:
+                stack.pop()
+                continue
+            kind = netlist.kind_of(current)
+            if kind == "const":
+                terms[(side, current)] = "true" if current.endswith("1") else "false"
+            elif kind != "cell":
+                terms[(side, current)] = leaf(("port", current))
+            else:
+                name, pin = netlist.driver[current]
+                master, pins = netlist.cells[name]
+                if is_sequential(master):
+                    terms[(side, current)] = leaf((name, pin))
+                else:
+                    inputs = {p: n for p, n in pins.items() if directions[master][p] != "OUTPUT"}
+                    pending = [n for n in inputs.values() if (side, n) not in terms]
+                    if pending:
+                        stack.extend(pending)
+                        continue
+                    term_name = f"n{len(terms)}"
+                    env = {p: terms[(side, n)] for p, n in inputs.items()}
+                    lines.append(f"(define-fun {term_name} () Bool {smt_function(TEXTS[(master, pin)], env)})")
+                    terms[(side, current)] = term_name
+            stack.pop()
+        return terms[(side, net)]
+
+    differences = [f"(xor {net_term(start, 'old', start_ends[key])} {net_term(fixed, 'new', fixed_ends[key])})"
+                   for key in keys]
+    lines.append(f"(assert (or false {' '.join(differences)}))")
+    lines.append("(check-sat)")
+    result = subprocess.run(["z3", "-smt2", f"-T:{seconds}", "-in"], input="\n".join(lines) + "\n",
+                            capture_output=True, text=True)
+    verdict = result.stdout.split("\n", 1)[0].strip()
+    if verdict not in ("sat", "unsat"):
+        raise SystemExit(f"eco_spares: FAIL the solver gave no answer ({verdict or result.stderr.strip()[:200]})")
+    return verdict
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="routed netlist of the start level")
@@ -48,6 +229,7 @@ def main():
     parser.add_argument("--vectors", type=int, default=4096)
     parser.add_argument("--rounds", type=int, default=20, help="most counterexamples before giving up")
     parser.add_argument("--proof-seconds", type=int, default=900)
+    parser.add_argument("--mapping", help="the change to check and prove instead of searching for one")
     parser.add_argument("--plan", required=True)
     args = parser.parse_args()
 
@@ -63,6 +245,10 @@ def main():
                     and not (key[0] == "port" and any(re.fullmatch(p, key[1]) for p in args.ignore)))
     print(f"eco_spares: {len(start.cells)} start and {len(fixed.cells)} fixed instances, "
           f"{len(common)} register, macro and port inputs in both", flush=True)
+
+    if args.mapping:
+        prove_mapping(args, start, fixed, start_ends, fixed_ends, common, directions, functions)
+        return
 
     def simulate(counterexamples):
         random.seed(1)

@@ -383,7 +383,31 @@ if {[llength $fences] == 0} {
 result spare_rx [expr {[llength $faults] == 0}] \
   [faults_text $faults "$spare_rx_flops flops and a tie within 5 um of each of [llength $fences] fences"]
 
-# Every spare gate's inputs on its group's tie, and nothing else on the tie
+# An ECO's list of the spares it wired and the design pins it tied
+set used_spares {}
+set eco_ties {}
+if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
+  if {[catch {open $::env(ECO_SPARES)} handle]} {
+    puts "check_spares: FAIL cannot read $::env(ECO_SPARES)"
+    exit 1
+  }
+  foreach line [split [read $handle] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      spare { dict set used_spares [lindex $words 1] [lindex $words 2] }
+      tie { dict set eco_ties [lindex $words 1] [lindex $words 3] }
+      new - move - "" - "#" {}
+      default {
+        puts "check_spares: FAIL unreadable line in $::env(ECO_SPARES): $line"
+        exit 1
+      }
+    }
+  }
+  close $handle
+}
+
+# Every unused spare gate's inputs on its group's tie, and nothing else on
+# the tie but the pins that the ECO tied there
 set faults {}
 set tied 0
 dict for {group cells} $groups {
@@ -399,6 +423,14 @@ dict for {group cells} $groups {
     if {$member in {tie flop0}} {
       continue
     }
+    if {[dict exists $used_spares [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $tie_net} {
+          lappend faults "used spare [$inst getName]/[[$iterm getMTerm] getName] is still on its tie"
+        }
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         if {[$iterm getNet] ne $tie_net} {
@@ -410,13 +442,39 @@ dict for {group cells} $groups {
     }
   }
   foreach iterm [$tie_net getITerms] {
-    if {![string match ${group}_* [[$iterm getInst] getName]]} {
-      lappend faults "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $group's tie"
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $eco_ties $pin] && [dict get $eco_ties $pin] eq [$tie_net getName]} {
+      dict set eco_ties $pin found
+    } elseif {![string match ${group}_* [[$iterm getInst] getName]]} {
+      lappend faults "$pin on $group's tie"
     }
   }
 }
+dict for {pin net} $eco_ties {
+  if {$net ne "found"} {
+    lappend faults "$pin is not on $net, as the ECO's list says"
+  }
+}
+dict for {name master} $used_spares {
+  if {![dict exists $spares $name] || [[[dict get $spares $name] getMaster] getName] ne $master} {
+    lappend faults "the ECO's list names $name ($master), which is no spare of that cell"
+  }
+}
 result spare_ties [expr {[llength $faults] == 0 && [dict size $groups] > 0}] \
-  [faults_text $faults "$tied gate inputs on their group's tie"]
+  [faults_text $faults "$tied gate inputs on their group's tie, [dict size $eco_ties] design pins tied there by the ECO"]
+
+# Used and unused spares by type
+set by_use {}
+dict for {name inst} $spares {
+  set master [[$inst getMaster] getName]
+  set use [expr {[dict exists $used_spares $name] ? "used" : "unused"}]
+  dict set by_use $master $use [expr {[dict exists $by_use $master $use] ? [dict get $by_use $master $use] + 1 : 1}]
+}
+puts "spares_by_use: [join [lmap master [lsort [dict keys $by_use]] {
+  format {%s %d used %d unused} $master \
+    [expr {[dict exists $by_use $master used] ? [dict get $by_use $master used] : 0}] \
+    [expr {[dict exists $by_use $master unused] ? [dict get $by_use $master unused] : 0}]
+}] {, }]"
 
 # Spare flops clocked, with D, SI and SE tied and their outputs open
 set faults {}
