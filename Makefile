@@ -283,6 +283,20 @@ c1-seeds-verilator: $(C1_DESIGN)
 	@$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(C1_SEED_DIR)/verilator SIM_RTL="$(C1_SEED_RTL)" \
 	    SIM_BENCH="$(C1_BENCH)" SIM_TESTS="$(C1_SEED_RUNS)" SIM_THREADS=2 > $(C1_SEED_DIR)/verilator.txt 2>&1
 
+# A listed miss of the fixed sources: a drop behind a long packet and four
+# or eight short ones, which the read side does not step over in time. The
+# run must still fail at 12 cycles, and once it passes, its pending row goes.
+.PHONY: c1-misses
+
+c1-misses: $(C1_DESIGN)
+	@$(MAKE) --no-print-directory sim SIM_DIR=$(C1_DIR)/misses SIM_RTL="$(C1_RTL_FILES)" SIM_BENCH="$(C1_BENCH)" \
+	    SIM_TESTS=drop_behind_short > $(C1_DIR)/misses.txt 2>&1; \
+	if grep -q "^drop_behind_short: FAIL Tx out: packet [0-9]* took 12 cycles, limit 11" $(C1_DIR)/misses.txt; then \
+	    echo "c1_misses: $$(grep -h '^drop_behind_short:' $(C1_DIR)/misses.txt), listed as latency_after_drop"; \
+	else \
+	    cat $(C1_DIR)/misses.txt; echo "c1_misses: FAIL drop_behind_short no longer fails as listed"; exit 1; \
+	fi
+
 # Revision C1's own checks on bad inputs: the two ties alone must fail the
 # mapping's proof, and the spare check must fail on revision C1's layout
 # without the stage's list of tied pins and with a wrong one
