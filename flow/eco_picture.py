@@ -21,6 +21,8 @@ KINDS = {
     "resized": ("after", "resized"),
     "moved": ("after", "moved, at its new place"),
     "fill_removed": ("before", "fill moved or removed"),
+    "decap_removed": ("before", "decap moved or removed"),
+    "spare": ("after", "spare or tie cell used"),
 }
 
 WIDTH_PIXELS = 2000
@@ -111,6 +113,35 @@ def read_def(path, sizes):
     return die, components
 
 
+# The cells on each named net, from the NETS section
+def read_net_cells(path, names_path):
+    names = [line.split()[0] for _, line in read_lines(names_path) if line.split()]
+    wanted = set(names)
+    found = {}
+    inside = False
+    current = None
+    for _, line in read_lines(path):
+        words = line.split()
+        if not inside:
+            inside = bool(words) and words[0] == "NETS"
+            continue
+        if words[:2] == ["END", "NETS"]:
+            break
+        if words and words[0] == "-":
+            current = words[1] if words[1] in wanted else None
+            if current:
+                found[current] = []
+        if current:
+            head = line.split("+", 1)[0]
+            found[current] += [cell for cell, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if cell != "PIN"]
+            if "+" in line or ";" in line:
+                current = None
+    missing = [name for name in names if name not in found]
+    if missing:
+        raise PictureError(f"{path} has no net {missing[0]} of {names_path}")
+    return found
+
+
 def read_changes(path):
     changes = {kind: [] for kind in KINDS}
     summary = None
@@ -177,6 +208,8 @@ def main():
     parser.add_argument("--after", required=True, help="ECO level's final DEF")
     parser.add_argument("--changes", required=True, help="change list of eco_changes.py --list")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--nets", help="rerouted nets, one to a line, drawn as lines to their cells")
+    parser.add_argument("--spares", help="the stage's list of spares and ties it used")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -205,6 +238,24 @@ def main():
             places[kind].append((component[1], start))
     for entry in missing:
         print(f"eco_picture: {entry} is not placed inside the die of its layout")
+
+    # Rerouted nets as their cells, and the spares and tie cells used
+    net_cells = read_net_cells(arguments.after, arguments.nets) if arguments.nets else {}
+    used = []
+    if arguments.spares:
+        for number, line in read_lines(arguments.spares):
+            words = line.split()
+            if words and words[0] == "spare":
+                used.append(words[1])
+            elif words and words[0] == "tie":
+                used.append(re.sub(r"_low$", "_tie", words[3]))
+            elif words and words[0] not in ("new", "move", "#"):
+                raise PictureError(f"{arguments.spares} line {number}: cannot read '{line.strip()[:60]}'")
+        for name in sorted(set(used)):
+            if name not in after:
+                raise PictureError(f"{arguments.spares} names {name}, which {arguments.after} does not place")
+            places["spare"].append((after[name][1], None))
+    changes["spare"] = sorted(set(used))
 
     # The inset shows the largest group of cell changes, fill left out
     cell_boxes = [box for kind in ("added", "removed", "resized", "moved") for box, _ in places[kind]]
@@ -256,7 +307,10 @@ def main():
         "resized": layer(0x1f77b4, 0x0b3d66, 0, 1),
         "added": layer(0x2ca02c, 0x145214, 0, 1),
         "fill_removed": layer(0x7f7f7f, 0x7f7f7f, 0, 1),
+        "decap_removed": layer(0x8c564b, 0x5a3530, 0, 1),
+        "spare": layer(0x9467bd, 0x4b2d6b, 0, 1),
     }
+    net_lines = layer(0x9467bd, 0x9467bd, 0, 1)
     outline = layer(0x000000, 0x000000, 1, 2)
     macros = layer(0xa6c8e4, 0x3a6e9c, 0, 1)
     inset_cells = layer(0xe8e8e8, 0xa8a8a8, 0, 1)
@@ -285,6 +339,8 @@ def main():
         elif kind == "resized":
             shapes.insert(db.DPolygon([db.DPoint(x - size, y), db.DPoint(x, y + size),
                                        db.DPoint(x + size, y), db.DPoint(x, y - size)]))
+        elif kind == "spare":
+            shapes.insert(db.DBox(x - size, y - size, x + size, y + size))
         elif kind == "moved":
             def corners(radius):
                 angles = [math.radians(angle) for angle in (90, 210, 330)]
@@ -310,11 +366,22 @@ def main():
             shapes = macros if master.startswith("fake") else inset_cells
             shapes.insert(db.DBox(to_inset(clipped.p1), to_inset(clipped.p2)))
 
+    # Rerouted nets as lines from the middle of their cells to each one
+    for name, cells in net_cells.items():
+        centers = [after[cell][1].center() for cell in cells if cell in after]
+        if not centers:
+            raise PictureError(f"net {name} joins no placed cell")
+        middle = db.DPoint(sum(point.x for point in centers) / len(centers), sum(point.y for point in centers) / len(centers))
+        for point in centers:
+            net_lines.insert(db.DPath([middle, point], 2 * pixel))
+            if window.contains(point) and window.contains(middle):
+                net_lines.insert(db.DPath([to_inset(middle), to_inset(point)], 2 * pixel))
+
     # Every change on the die, and those in the window again in the inset
     drawn = {kind: 0 for kind in KINDS}
     in_inset = 0
     die_marks = []
-    for kind in ("fill_removed", "added", "removed", "resized", "moved"):
+    for kind in ("fill_removed", "decap_removed", "spare", "added", "removed", "resized", "moved"):
         for box, start in places[kind]:
             mark(kind, box.center())
             drawn[kind] += 1
@@ -402,6 +469,8 @@ def main():
     entries = [(kind, f"{KINDS[kind][1]} ({drawn[kind]} of {len(changes[kind])}{notes.get(kind, '')})")
                for kind in KINDS]
     entries += [(die_cells, "standard cell"), (macros, "macro"), (outline, "die, inset window")]
+    if net_cells:
+        entries.append((net_lines, f"rerouted net, lines to its cells ({len(net_cells)})"))
     column_width = (canvas.width() - 2 * char_width) / 3
     for number, (key, words) in enumerate(entries):
         x = die.left + (number // legend_rows) * column_width

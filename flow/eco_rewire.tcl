@@ -133,8 +133,10 @@ proc is_free {inst group} {
 
 source $::env(ECO_PLAN)
 
-# New cells need free sites, so fill comes out and goes back at the end,
-# each start filler in its place where the site is still free
+# New cells need free sites, so fill and decap come out and go back at the
+# end, each start filler in its place where the site is still free. With
+# the decap cells kept in place, the legalizer found no site within 20 um
+# of the new gate's loads.
 set start_fill {}
 if {[llength $plan_new] > 0} {
   foreach inst [$block getInsts] {
