@@ -594,11 +594,23 @@ closing-report: $(CLOSING_REPORTS)
 
 ECO_PICTURE := $(BUILD)/$(LEVEL)_eco.png
 
+# Revision C1 adds its rerouted nets and the spares and ties it used
+ifneq ($(C1_LEVEL),)
+ECO_PICTURE_START := $(REVC)
+ECO_PICTURE_LEFS := $(C1_LEFS)
+ECO_PICTURE_EXTRA := --nets $(BUILD)/reports/7_eco_nets.txt --spares $(ECO_SPARE_LIST)
+else
+ECO_PICTURE_START = $(ECO_START_$(LEVEL))
+ECO_PICTURE_LEFS = $(ECO_LEFS)
+ECO_PICTURE_EXTRA :=
+endif
+
 eco-picture:
-	@test -n "$(ECO_LEVEL)" || { echo "eco_picture: FAIL LEVEL=$(LEVEL) is not one of $(ECO_LEVELS)"; exit 1; }
+	@test -n "$(ECO_LEVEL)$(C1_LEVEL)" || { echo "eco_picture: FAIL LEVEL=$(LEVEL) is not one of $(ECO_LEVELS) $(REVC1)"; exit 1; }
 	@mkdir -p $(BUILD)/logs
-	$(KLAYOUT_PYTHON) flow/eco_picture.py --level $(LEVEL) --start $(ECO_START_$(LEVEL)) --before $(ECO_BEFORE) \
-	    --after $(ECO_AFTER) --changes $(ECO_CHANGES) $(addprefix --lef ,$(ECO_LEFS)) --out $(ECO_PICTURE) \
+	$(KLAYOUT_PYTHON) flow/eco_picture.py --level $(LEVEL) --start $(ECO_PICTURE_START) --before $(ECO_BEFORE) \
+	    --after $(ECO_AFTER) --changes $(ECO_CHANGES) $(addprefix --lef ,$(ECO_PICTURE_LEFS)) $(ECO_PICTURE_EXTRA) \
+	    --out $(ECO_PICTURE) \
 	    > $(BUILD)/logs/eco_picture.log 2>&1 || { cat $(BUILD)/logs/eco_picture.log; exit 1; }
 	@cat $(BUILD)/logs/eco_picture.log
 
