@@ -307,7 +307,7 @@ ifeq ($(LEVEL),$(TOP))
 HANDOFF_VIEWS += $(call handoff_files,$(REVB_BUILD),$(REVB_SDC)) $(REVB_BUILD)/handoff/eco_changes.txt
 endif
 
-ifneq ($(ECO_LEVEL),)
+ifneq ($(ECO_LEVEL)$(C1_LEVEL),)
 HANDOFF_VIEWS += $(BUILD)/handoff/eco_changes.txt
 
 $(BUILD)/handoff/eco_changes.txt: $(BUILD)/eco_changes.txt
@@ -333,7 +333,7 @@ endif
 
 handoff: $(HANDOFF_VIEWS)
 ifeq ($(LEVEL),$(TOP))
-	@for level in $(TOP)_compact $(ECO_LEVELS) $(REVC); do $(MAKE) --no-print-directory LEVEL=$$level handoff || exit 1; done
+	@for level in $(TOP)_compact $(ECO_LEVELS) $(REVC) $(REVC1); do $(MAKE) --no-print-directory LEVEL=$$level handoff || exit 1; done
 endif
 
 $(REVB_BUILD)/handoff/eco_changes.txt: $(REVB_BUILD)/eco_changes.txt
@@ -404,7 +404,7 @@ handoff-check: $(HANDOFF_VIEWS) $(call handoff_check_figures,$(BUILD)) $(call ha
 	@status=0; \
 	$(call handoff_check_run,$(BUILD),Revision A) \
 	$(call handoff_check_run,$(REVB_BUILD),Revision B) \
-	for level in $(TOP)_compact $(ECO_LEVELS) $(REVC); do \
+	for level in $(TOP)_compact $(ECO_LEVELS) $(REVC) $(REVC1); do \
 	    $(MAKE) --no-print-directory LEVEL=$$level handoff-check || status=1; \
 	done; \
 	exit $$status
