@@ -318,6 +318,35 @@ c1-faults:
 	done
 	@echo "c1_faults: PASS the ties alone fail the proof, and the spare check fails without the list and with a wrong one"
 
+# Spare gates and ties within about 20 um of the changed cone on revision
+# C's layout, as the spare check measures distance
+.PHONY: c1-reach c1-reach-level
+
+c1-reach:
+	@$(MAKE) --no-print-directory LEVEL=$(REVC1) c1-reach-level
+
+c1-reach-level: build/$(REVC)/6_final.def build/$(REVC)/6_final.v
+	@python3 flow/eco_reach.py --def build/$(REVC)/6_final.def --netlist build/$(REVC)/6_final.v \
+	    --mapping $(C1_MAPPING) $(addprefix --lef ,$(C1_LEFS))
+
+# The two spare-gate mappings that were not taken, each proved and laid out
+# by the same stage in a folder of its own, with the slack at the macro
+# address and the read side's endpoints. They keep the record's figures
+# reproducible; neither is part of revision C1.
+C1_ALTERNATIVES := aoi22 or2
+
+.PHONY: c1-alternatives
+
+c1-alternatives:
+	@for name in $(C1_ALTERNATIVES); do \
+	    $(MAKE) --no-print-directory LEVEL=$(REVC1) BUILD=build/$(REVC1)-$$name \
+	        C1_MAPPING=eco/alternatives/latency_after_drop_$$name.mapping build/$(REVC1)-$$name/6_final.def \
+	        > build/$(REVC1)-$$name.log 2>&1 || { tail -20 build/$(REVC1)-$$name.log; exit 1; }; \
+	    echo "== mapping $$name"; \
+	    grep -h "^eco_spares: \(PASS\|FAIL\|the solver\)\|^eco: " build/$(REVC1)-$$name.log; \
+	    cat build/$(REVC1)-$$name/reports/6_final_endpoints.rpt; \
+	done
+
 # Layout, from tools/layout.mk
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACED_DEF)

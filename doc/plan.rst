@@ -1605,10 +1605,13 @@ polarities:
 
 so it needs a gate that the select enters. No existing net can take the
 place of ``_086982_`` pin A1 or ``_097272_`` pin B, since a search over
-every net of the layout at each pin found none. Three mappings were tried, each proved
-before layout, and the first two that use spare gates put a gate and about
-30 um of wire on the select's way to the macro address, where revision C
-had 10.9 ps:
+every net of the layout at each pin found none. Two spare groups lie
+within 20 um of the changed cone (``make c1-reach``), ``spare_north_g7`` at
+11.0 um and ``spare_store_g2`` at 12.0 um, with 24 free spare gates between
+them. Three mappings were tried, each proved before layout. The two that use
+spare gates put a gate and about 13 um of wire on the select's way to the
+macro address, where revision C had 10.9 ps (``make c1-alternatives`` lays
+both out with the same stage, ``eco/alternatives``):
 
 .. list-table::
    :header-rows: 1
@@ -1620,9 +1623,9 @@ had 10.9 ps:
    * - Two ties alone
      - Fails: 72 inputs differ
      - Not laid out
-   * - Ties, spare INV and AOI22 into ``_097272_`` pin B
+   * - Ties, spare AOI22 and INV into ``_097272_`` pin B
      - Proved
-     - -21.0 ps
+     - -32.0 ps
    * - Ties, spare OR2 ahead of ``_086982_`` pin A1
      - Proved
      - -38.5 ps
