@@ -6,7 +6,9 @@ release-8, signed off all six levels in one ``make signoff``, in a clean
 clone of commit f0773a2 placed beside the locked copies, with an empty home
 folder. The release bars of all six levels (``make release``, release-9)
 failed at every level on the lock check alone, because revision C1's newly
-locked limits were not yet copied, so the release is not complete.
+locked limits were not yet copied. With the copy committed, the bars ran
+again in a clean clone of acb217d (release-10 and release-10b) and every
+level gave SIGNOFF PASS, so release 1.3 is complete.
 
 Six levels in one run
 ---------------------
@@ -174,7 +176,72 @@ machine's available memory, sampled every 30 s, fell to 16,722 MB of
 48,330 MB at its lowest (31,607 MB in use), and the largest process held
 10.6 GB.
 
-Not run
--------
+Release bars with the lock copy
+-------------------------------
 
-The release bars again, with revision C1's limits copied.
+Run release-10 was ``make release THREADS=6 SIGNOFF_JOBS=2`` in one clean
+clone of commit acb217d, which holds the copy of revision C1's limits and
+no configuration of level ``cso_revc1``, placed beside the locked copies,
+with an empty home folder. It built the six levels one after the other from
+18:37 to about 18:50, and the clone's 18 final DEFs, netlists and GDS have
+exactly release-8's digests (table above). It then ran the release bars in
+two lanes:
+
+.. code-block:: text
+
+   SIGNOFF PASS cso: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cso_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cso_revc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cso_reva1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cso_revb1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make[1]: *** [Makefile:456: release-run-cso_revb] Killed
+
+Revision B's run did not fail a check. It was killed by the kernel when
+the machine ran out of memory at 18:53, three minutes into the bars. Other
+work ran beside the release lanes then (a sign-off run of revision C1, the
+seed runs of ``make c1-seeds`` in both simulators and two ECO stages), and
+available memory fell to 1,717 MB of 48,330 MB. That sign-off run was
+killed too. The cause was ours, too many runs at once, and no input of the
+release was at fault. Revision B's bars ran again in the same clone once
+the other five had ended, with nothing but revision C1's sign-off beside
+them (release-10b):
+
+.. code-block:: text
+
+   SIGNOFF PASS cso_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release-10b took 26 min 2 s, from 20:30:28 to 20:56:30. Beside revision
+C1's sign-off run, available memory fell to 9,694 MB at its lowest and the
+largest process held 10.1 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Report written
+   * - A (``cso``)
+     - SIGNOFF PASS
+     - 19:15 (release-10)
+   * - B (``cso_revb``)
+     - SIGNOFF PASS
+     - 20:56 (release-10b)
+   * - Compact (``cso_compact``)
+     - SIGNOFF PASS
+     - 19:37 (release-10)
+   * - C (``cso_revc``)
+     - SIGNOFF PASS
+     - 19:43 (release-10)
+   * - A1 (``cso_reva1``)
+     - SIGNOFF PASS
+     - 20:25 (release-10)
+   * - B1 (``cso_revb1``)
+     - SIGNOFF PASS
+     - 20:29 (release-10)
+
+Release-10 took 1 h 52 min 33 s, from 18:37:01 to 20:29:34, builds
+included. With the other work beside it, the machine's available memory
+fell to 1,717 MB at its lowest (18:53:01), and the largest process held
+10.7 GB. That figure is not the release's own peak, which release-9 gives
+alone (31.6 GB in use). No bar failed on the pending row
+``latency_after_drop``.

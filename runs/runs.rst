@@ -667,6 +667,26 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Release 1.3
+   * - release-10
+     - acb217d
+     - make release of all six levels in a clean clone beside the locked copies: SIGNOFF PASS at A, the derivative, C, A1 and B1; B's run killed when the machine ran out of memory (other runs beside it); digests as release-8; 1 h 52 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.3
+   * - release-10b
+     - acb217d
+     - revision B's release bars again in the release-10 clone: SIGNOFF PASS, 26 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.3
    * - c1-trace-1, c1-seeds-0, c1-synth-1, c1-search-1
      - (work tree)
      - revision C1's cause traced at seed 8; the fixed sources pass the three new tests at seeds 1 to 60 in the simulator (180 of 180, revision C's 177); fixed synthesis 59,277 cells; the first tie search found 73 read-side inputs to mend and could not with one pin
