@@ -495,13 +495,14 @@ build-$(REVC1): | build-$(TOP)_revb1
 build-all: $(addprefix build-,$(SIGNOFF_LEVELS))
 
 # Two lanes of runs, each run after its own level's build and after the run
-# ahead of it in its lane
+# ahead of it in its lane. Revisions C and C1 take the longest, so they
+# share a lane with revision A alone, and A1 goes to the other lane.
 $(foreach level,$(SIGNOFF_LEVELS),$(eval signoff-run-$(level): build-$(level)))
 signoff-run-$(REVC): | signoff-run-$(TOP)
-signoff-run-$(TOP)_reva1: | signoff-run-$(REVC)
+signoff-run-$(REVC1): | signoff-run-$(REVC)
 signoff-run-$(TOP)_compact: | signoff-run-$(TOP)_revb
 signoff-run-$(TOP)_revb1: | signoff-run-$(TOP)_compact
-signoff-run-$(REVC1): | signoff-run-$(TOP)_reva1
+signoff-run-$(TOP)_reva1: | signoff-run-$(TOP)_revb1
 
 # The patched sources and their synthesis are made once here, before the
 # levels' runs start side by side and read them.
