@@ -597,6 +597,116 @@ plan.
      - release-8: about 37 GB at the peak of the six-level ``make
        signoff`` (11,421 MB of 48,330 MB left), runs record "Release 1.3"
 
+Revision C1
+-----------
+
+The plan's section on revision C1 was read against the requirements, the
+rest of the plan, the released specification, the read side and start
+queue RTL, the latency and functional ECO records, revision C's closure
+record and configuration, and the sign-off command's documentation of its
+bench, frozen, equiv and rtl checks. C1-8 and C1-9 come from a second,
+cycle-by-cycle reading of the fix on revision C's read side and the fixed
+one: two drops back to back, a configuration packet after a drop, a packet
+starting in either segment of the drop's last beat in both write phases,
+the pointer's wrap, Tx out not ready during the wait, an unknown next
+start, a head already staged, the record arriving as the last packet ahead
+leaves, and a reset of each clock during the wait. None of them reads a
+wrong row or sends or skips the wrong packet, because a marked head is
+always dropped, a row read early fails the lap and freshness compare and is
+read again, and the read still waits for a read slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1-1
+     - serious
+     - The patched bench already has twelve runs, the most that the sign-off
+       command takes. A new directed run would be the thirteenth, and its 12
+       cycles would not reach ``bench_latency_cycles``, which comes from the
+       latency test.
+     - The directed cases go into the latency test of the second patch.
+     - The latency test fails at 12 cycles on revision C's sources at all
+       60 seeds in both simulators (c1-seeds-2) and passes on the fixed
+       sources (c1-seeds-1); ``bench_latency_cycles`` is 11 in
+       signoff-c1-4
+   * - C1-2
+     - serious
+     - Start segment, write phase and a queued packet ahead do not trigger
+       the miss. It needs the packets ahead to finish leaving just as the
+       drop's record arrives, so a run over the listed cases alone would
+       pass on revision C's sources.
+     - For each start segment and write phase, the cases step the cycle in
+       which the packets ahead finish leaving over every cycle from the
+       drop's last beat to a few past its record.
+     - c1-seeds-1 and c1-seeds-2, with the latency test's own check that
+       every start segment and write phase was stepped
+   * - C1-3
+     - serious
+     - The macro address is the least-slack path, and one spare gate with
+       20 um of wire costs 30 to 55 ps at SS, which a metal-only change
+       cannot win back by sizing.
+     - The address pins' slack is read first. A mapping that cannot keep
+       10 ps goes to the fallback, which can place and size.
+     - c1-alt-1: the two spare-gate mappings miss the macro address by
+       32.0 and 38.5 ps, so the fallback places one gate; +11.0 ps there
+       after the stage (c1-stage-1) and sign-off setup in signoff-c1-4
+   * - C1-4
+     - serious
+     - Reach was set by region names, which put most groups 80 to 190 um
+       from the cone and left out the nearest channel.
+     - Reach is the groups within about 20 um of the changed cone's cells.
+     - ``make c1-reach`` (c1-reach-2): two groups within 20 um, at 11.0
+       and 12.0 um, with 24 free gates and two ties
+   * - C1-5
+     - serious
+     - The difference of two netlists gave far too many gates in the
+       functional ECO, and revision C's netlist differs from any synthesis
+       by scan, repair and hold cells.
+     - The change is found on shared vectors on revision C's own netlist,
+       and the solver proves it before layout.
+     - The proof before layout (c1-stage-1, 1,390 inputs unsat; c1-alt-1);
+       the ties alone fail it (c1-faults-2, 72 inputs differ); equiv and
+       rtl against the fixed sources in signoff-c1-4
+   * - C1-6
+     - minor
+     - A chained spare flop's link has little hold margin at FF, since
+       SDFHx1 has only QN.
+     - The chain takes the flop's QN, with the group's buffer or an
+       inverter pair for hold.
+     - No spare flop is used (the stage's spare list, c1-stage-1), and scan
+       shift passes through all 16 chains (signoff-c1-4)
+   * - C1-7
+     - minor
+     - A configuration packet is never stored, so a packet behind one can
+       not fail on revision C's sources.
+     - Kept as a regression only.
+     - None beyond the latency test
+   * - C1-8
+     - serious if present
+     - ``read_row_issued`` holds the row with its lap bit, which no macro
+       pin gets. A copy of the select with ``preloaded`` in bit 8 would
+       record the wrong lap for a drop across the buffer's wrap.
+     - The proof covers all nine ``read_row_issued`` registers, and a
+       directed case drops a packet across the wrap in both write phases.
+     - The proof mends all nine ``read_row_issued`` registers, bit 8
+       included (c1-stage-1), and the latency test's wrap cases pass on the
+       fixed sources (c1-seeds-1)
+   * - C1-9
+     - minor
+     - With the packets ahead finishing in the cycle of the drop's record,
+       the fixed read side gives exactly 11 cycles, so a mapping that loses
+       a cycle there fails the limit while seed runs may miss it.
+     - The directed cases include that step in both write phases and every
+       start segment.
+     - The latency test's cases give exactly 11 cycles on the fixed
+       sources (c1-seeds-1, ``bench_latency_cycles`` 11 in signoff-c1-4)
+
 Findings of the release 1.2 review
 ----------------------------------
 

@@ -468,6 +468,15 @@ it waited for the record, over the next packet's row that was already
 staged. Revision C1 reads the next packet's first row for as long as a
 dropped head waits, and meets the limit in that case too.
 
+A second case misses the limit by one cycle at every level, revision C1
+included. When short packets queue behind a long one so that a dropped
+packet is the fourth or a later packet counted from the head as the long
+packet's last beat leaves, the read side steps over the drop one read
+slot late, and the packet behind it can leave after 12 cycles. For
+example, a 9,216-byte packet ending in segment 0, an 8-byte packet in
+segment 1 of the same beat, and in the next beat an 8-byte packet and a
+dropped 9,217-byte packet from segment 1. This is listed as a miss.
+
 The block takes one beat per cycle without a break for as long as
 ``tx_out_ready`` stays high, for any mix of packets of 42 bytes or more
 (an Ethernet, IPv4 and UDP header with no payload). Shorter packets are

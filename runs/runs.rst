@@ -697,3 +697,53 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Revision C1, first steps
+   * - c1-stage-1, c1-reach-2, c1-alt-1, c1-faults-2
+     - 7ff0cdd (stage), 9782e0a
+     - revision C1's stage rebuilt on revision C's layout as make rebuilt it (digests as the first build at ebe5a4b): one AOI221x1 added, two ties, nine nets rerouted, 0 DRC; two spare groups within 20 um; the two spare-gate mappings proved and laid out at -32.0 and -38.5 ps at the macro address; the ties alone fail the proof
+     - +11.0 (flow)
+     - 0
+     - +16.0 (flow)
+     - n/a
+     - 0
+     - 10,726.6
+     - Revision C1
+   * - c1-seeds-1, c1-seeds-2, c1-miss-2, c1-probe-1
+     - 7ff0cdd
+     - make c1-seeds: fixed sources 240 of 240 in the simulator, 239 of 240 in Verilator (largest_packet at seed 56, 12 cycles); revision C's 177 and 179 (the latency test fails at every seed); drop_behind_short fails as listed; the seed-56 miss traced to the listed miss's second case in a scratch copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Revision C1
+   * - signoff-c1-4
+     - 9782e0a (work tree, with the pending row's wording of this record)
+     - make LEVEL=cso_revc1 signoff-level: SIGNOFF PASS, bench_latency_cycles 11, our own checks, the floorplan check and the change list pass
+     - +15.2 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - n/a
+     - 0 (74 of 368 windows)
+     - 10,727 (sign-off)
+     - Revision C1
+   * - handoff-7, closing-c1-1
+     - 9782e0a
+     - revision C1's hand-off views built and read back, largest gap 0.83 ps; clock port transitions and slacks for the integration notes
+     - +11.0 (flow)
+     - n/a
+     - +16.0 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - Revision C1
+   * - ci-check-1
+     - 7296eb0
+     - .ci/run in a clean clone with an empty home folder, beside revision C1's sign-off run: green in 6 min 49 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Revision C1
