@@ -700,10 +700,16 @@ gone.
      - +16.0 ps
      - 21.3 / 9.8 ps
      - 24.9 / 11.5 ps
+   * - Revision C1
+     - +12.2 ps (signoff-c1-4)
+     - +16.0 ps
+     - 21.3 / 9.8 ps
+     - 24.9 / 11.5 ps
 
 The flow's figures come from ``make closing-report`` on each level's routed
 layout (run closing-1, on the layouts of release-4 and of fn-eco-2, and
-closing-revc-1 on revc-6), with the flow's own extraction. The transitions
+closing-revc-1 on revc-6, closing-c1-1 on c1-stage-1), with the flow's
+own extraction. The transitions
 are those at the clock ports.
 
 Functional ECO (revisions A1 and B1)
