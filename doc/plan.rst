@@ -324,7 +324,11 @@ The bench measured 11 as the largest latency of a packet that does not wait
 behind another (the latency and workload runs), and 12 for a packet that
 follows a dropped packet when the packets ahead finish leaving as the
 drop's record arrives. That case is a miss of every released level, and
-revision C1 fixes it (section "Revision C1" below).
+revision C1 fixes it (section "Revision C1" below). A second case misses at every
+level, revision C1 included: when short packets behind a long one put the
+drop fourth or later counted from the head, the step over it looks only at
+the two packets after the head, so its read comes one read slot late and
+the packet behind leaves after 12 cycles.
 
 Memories
 --------
