@@ -317,6 +317,15 @@ rows and 8 shift rows at SS, TT and FF pass, with the largest gap 0.83 ps
 (``scan_out[13:0]``, max at SS). ``make LEVEL=cso_revc1 closing-report``
 (closing-c1-1) gave the figures of the integration notes.
 
+CI
+--
+
+CI synthesizes the fixed sources and runs the sign-off command's early run
+of revision C1 on the placed layout. In a clean clone of ef86095 with an
+empty home folder and nothing else running, ``.ci/run`` passed in 7 min 5
+s (ci-alone-3), against the aim of 20 minutes, and the early run of
+revision C1 took 125 s beside the others.
+
 Not done
 --------
 
@@ -324,9 +333,9 @@ Not done
   in Verilator), from the listed miss's second case, which revision C1
   does not fix. The five-packet case of c1-probe-1 and its fix are in a
   scratch copy only. The fix was not synthesized, mapped or timed.
-* ``make signoff`` of all seven levels in one clean clone and the release
-  bars of all seven have not run for this record (runs record "Release
-  1.4").
+* ``make signoff`` of all seven levels in one clean clone (release-11) was
+  stopped before revision C1's run ended, and the release bars of all seven
+  have not run (runs record "Release 1.4").
 * The net-substitution search that found no existing net for the bit-0
   gate's inputs was a one-off script that was not kept.
 * Release 1.4 is not complete.

@@ -747,3 +747,23 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Revision C1
+   * - release-11
+     - 48013a0
+     - make signoff of all seven levels in a clean clone beside the locked copies: SIGNOFF PASS at A, B, the derivative, C and B1 with our own checks, digests as release-8 and c1-stage-1; stopped by hand at 23:50 before the runs of C1 and A1 ended
+     - as each level's record
+     - 0
+     - as each level's record
+     - n/a
+     - 0 at every finished level
+     - n/a
+     - Release 1.4
+   * - ci-alone-3
+     - ef86095
+     - .ci/run in a clean clone, empty home folder, nothing else running: green in 7 min 5 s, longest step the sign-off command's design checks (424 s), revision C1's synthesis and early run included
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Revision C1
