@@ -221,11 +221,11 @@ arrival, which at SS was 250.4 ps for ``tx_clk`` and 189.1 ps for
 Resets
 ------
 
-``tx_rst_n`` and ``rx_rst_n`` are asynchronous and active low. Each is
-asserted at once and released through a two-stage synchronizer in its own
-domain, so the chip needs no timing on the release. The full rule is in
-Gallery-CSO interface, section Resets. A reset of one domain alone does the
-following at the ports:
+``tx_rst_n`` and ``rx_rst_n`` are active low. Each is asserted at once and
+released through a two-stage synchronizer in its own domain, so the chip
+needs no timing on the release. The full rule, with how each pin must fall,
+is in Gallery-CSO interface, section Resets. A reset of one domain alone
+does the following at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +240,7 @@ following at the ports:
        rises at once, without a clock edge
      - No beat is taken or sent. The passthrough keeps running
      - ``tx_out_abort`` falls at the second rising ``tx_clk`` edge after
-       the pin rises, and ``tx_in_ready`` rises no earlier than the next
-       edge
+       the pin rises, and ``tx_in_ready`` rises at the next edge
    * - ``rx_rst_n``
      - ``rx_out_sideband`` is forced to zero at once
      - ``rx_out_data`` keeps following ``rx_in_data``. The Tx path keeps
@@ -298,8 +297,9 @@ handoff-check-1):
      - 60.79
 
 The falling edge of ``rx_rst_n`` reaches only the clear pins of its
-synchronizer and, through the gate, ``rx_out_sideband``, so it has no setup
-check. ``tx_rst_n`` must be held low for at least two ``tx_clk`` edges,
+synchronizer and, through the gate, ``rx_out_sideband``, so the models
+carry no setup check on it, and the chip times it through the arc to the Rx
+parser. ``tx_rst_n`` must be held low for at least two ``tx_clk`` edges,
 because the Tx flops take a synchronous reset. In scan shift ``scan_mode``
 takes both synchronizers out, and the reset pins are timed as tester inputs.
 

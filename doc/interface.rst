@@ -13,8 +13,8 @@ Ports
 -----
 
 All Tx ports are sampled and driven on the rising edge of ``tx_clk``, all Rx
-ports on the rising edge of ``rx_clk``. Resets are asynchronous and active
-low.
+ports on the rising edge of ``rx_clk``. Both resets are active low, and
+section Resets gives how their pins must be driven.
 
 .. list-table::
    :header-rows: 1
@@ -57,12 +57,13 @@ low.
      - in
      - tx
      - ``empty[3s+2:3s]`` is the number of unused bytes at the end of an
-       ``eop`` segment (0 to 7)
+       ``eop`` segment (0 to 7), and is ignored in every other segment
    * - ``tx_in_desc[127:0]``
      - in
      - tx
      - Descriptor of the first packet that starts in the beat in
-       ``[63:0]``, of the second in ``[127:64]``
+       ``[63:0]``, of the second in ``[127:64]``. A slot without a packet
+       is ignored
    * - ``tx_out_valid``
      - out
      - tx
@@ -90,8 +91,8 @@ low.
      - out
      - tx
      - Packets dropped because they were longer than the largest packet
-       (9,600 bytes in revisions A and B, 9,216 bytes in A1, B1 and C),
-       modulo 65,536
+       (9,600 bytes in revisions A and B, 9,216 bytes in A1, B1, C and
+       C1), modulo 65,536
    * - ``rx_clk``
      - in
      -
@@ -124,7 +125,9 @@ low.
 In functional operation ``scan_en`` and ``scan_mode`` are held low. The bad
 count takes in a packet no later than 4 cycles after the packet's last beat
 leaves Tx out. The drop count takes in a dropped packet no later than 4
-cycles after the next packet's first beat leaves Tx out.
+cycles after the first beat of the next packet that leaves Tx out, or, when
+none leaves after it, no later than 8 cycles after the later of its own last
+beat arriving and the last beat of the packet before it on Tx out leaving.
 
 Pins and budgets
 ~~~~~~~~~~~~~~~~
@@ -300,10 +303,12 @@ Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
 A packet whose descriptor has ``config`` set writes one profile entry and is
-dropped. It leaves nothing on Tx out and is not counted. Take bytes 0 to 3 of
-the packet as a little-endian word W (byte 0 in ``W[7:0]``). The packet
-writes ``W[23:16]`` into entry ``W[3:0]``. The other bits are ignored. A
-configuration packet shorter than 4 bytes writes nothing.
+dropped. It leaves nothing on Tx out and is not counted, whatever its length.
+Take bytes 0 to 3 of the packet as a little-endian word W (byte 0 in
+``W[7:0]``). The packet writes ``W[23:16]`` into entry ``W[3:0]``. The other
+bits are ignored. A configuration packet shorter than 4 bytes writes
+nothing. Any other writes its entry, even one longer than the largest
+packet.
 
 The write takes effect in packet order. A packet uses the entry as it stands
 after every configuration packet whose ``sop`` came before its own, and before
@@ -346,7 +351,10 @@ at an even offset, taken modulo 0xFFFF with a zero residue written as
 never 0xFFFF. A UDP checksum that comes out as 0x0000 is written as 0xFFFF.
 A field is taken as zero in its own sum, whatever the packet holds there. A
 sum that covers a field of another level takes that field as the block
-writes it.
+writes it. An inner header field that lies on the outer L4 checksum field is
+taken by the inner level as the DMA engine delivered it (an inner IPv6
+header at ``outer_l4 + 8`` behind an outer TCP header, for example, has its
+source address start on the outer checksum).
 
 .. list-table::
    :header-rows: 1
@@ -409,9 +417,9 @@ fields that its profile selects.
 Oversize packets
 ~~~~~~~~~~~~~~~~
 
-The largest packet depends on the revision. A longer packet is dropped whole
-and counted once in ``tx_out_drop_count``. Its beats are taken from Tx in at
-the full rate, so the DMA engine is never stalled by it.
+The largest packet depends on the revision. A longer data packet is dropped
+whole and counted once in ``tx_out_drop_count``. Its beats are taken from Tx
+in at the full rate, so the DMA engine is never stalled by it.
 
 .. list-table::
    :header-rows: 1
@@ -423,13 +431,13 @@ the full rate, so the DMA engine is never stalled by it.
    * - A and B, and the compact derivative
      - 9,600 bytes
      - 1,200
-   * - A1 and B1 (functional ECO), and C
+   * - A1 and B1 (functional ECO), C and C1
      - 9,216 bytes
      - 1,152
 
 A packet of 9,217 bytes already takes 1,153 segments, so 9,217, 9,223 and
-9,224 bytes are dropped alike in A1, B1 and C, and a packet of 9,216 bytes
-passes whatever segment of its last beat it ends in.
+9,224 bytes are dropped alike in A1, B1, C and C1, and a packet of 9,216
+bytes passes whatever segment of its last beat it ends in.
 
 Tx out
 ------
@@ -437,7 +445,12 @@ Tx out
 A beat is transferred on a rising edge of ``tx_clk`` at which both
 ``tx_out_valid`` and ``tx_out_ready`` are high. Once ``tx_out_valid`` is high
 the beat on Tx out holds until it is transferred. ``tx_out_valid`` does not
-depend on ``tx_out_ready`` in the same cycle.
+depend on ``tx_out_ready`` in the same cycle. A packet that leaves with
+``tx_out_ready`` high from its first beat to its last has at most one idle
+cycle (``tx_out_valid`` low) between its beats when ``tx_out_ready`` was
+also high at the four edges before its first beat, and at most three
+otherwise. A MAC that starts a frame before it holds all of it must hold
+enough beats to cover them.
 
 Packets leave in the order they arrived, each segment in the segment
 position it had on Tx in, with the same ``sop``, ``eop`` and ``empty``. Bytes
@@ -451,13 +464,14 @@ configuration packets gives no beat on Tx out.
 
 Latency counts from the edge that transfers a packet's last beat on Tx in
 to the edge that transfers its first beat on Tx out. While ``tx_out_ready``
-stays high, a packet's first beat leaves at most 11 cycles after its last
-beat arrived, or at most 2 cycles after the previous packet's last beat
-left, whichever is later. The second term is there because packets leave in
-order at the rate they came in, so a short packet that follows a long one
-waits for it. For example, a 1-beat packet taken right after a 150-beat one
-leaves about 150 cycles later, while the same packet taken on its own leaves
-within 11.
+stays high from the edge that takes a packet's last beat on Tx in to the
+edge that transfers its first beat on Tx out, that first beat leaves at most
+11 cycles after the last beat arrived, or at most 2 cycles after the
+previous packet's last beat left, whichever is later. The second
+term is there because packets leave in order at the rate they came in, so a
+short packet that follows a long one waits for it. For example, a 1-beat
+packet taken right after a 150-beat one leaves about 150 cycles later, while
+the same packet taken on its own leaves within 11.
 
 Revisions A, B, A1, B1 and C and the compact derivative miss this by one
 cycle in one case. When a packet follows a dropped oversize packet and the
@@ -495,7 +509,13 @@ Resets
 
 Each reset pin is taken in through a two-stage synchronizer in its own
 domain. It asserts at once and releases on the second rising edge of its
-clock after the pin rises.
+clock after the pin rises. Each pin must fall from a register on its own
+clock (``tx_rst_n`` on ``tx_clk``, ``rx_rst_n`` on ``rx_clk``), because
+ports follow it through gates: ``tx_in_ready``, ``tx_out_valid`` and
+``tx_out_abort`` follow ``tx_rst_n``, and ``rx_out_sideband`` follows
+``rx_rst_n``. The chip times that edge through the timing models' arcs to
+the DMA engine, the MAC and the Rx parser (Gallery-CSO integration notes,
+section Resets).
 
 A Tx reset (``tx_rst_n`` low) does the following at once, without waiting
 for a clock edge: ``tx_in_ready`` and ``tx_out_valid`` fall and
@@ -503,11 +523,11 @@ for a clock edge: ``tx_in_ready`` and ``tx_out_valid`` fall and
 empties the packet buffer and the store, clears the profile table, the open
 packet, the counters and every pipeline. The passthrough keeps running.
 ``tx_out_abort`` falls when the synchronizer releases. ``tx_in_ready`` rises
-no earlier than the first edge after that, and may be taken from that edge
-on. A packet partly taken on Tx in before the reset is lost, and its tail,
-if the DMA engine sends it afterwards, is dropped as segments with no open
-packet. A packet partly sent on Tx out is ended by ``tx_out_abort`` at the
-MAC. Packets completely sent before the reset are unaffected.
+at the first edge after that, and the first beat can be taken at the edge
+after it. A packet partly taken on Tx in before the reset is lost, and its
+tail, if the DMA engine sends it afterwards, is dropped as segments with no
+open packet. A packet partly sent on Tx out is ended by ``tx_out_abort`` at
+the MAC. Packets completely sent before the reset are unaffected.
 
 An Rx reset (``rx_rst_n`` low) forces ``rx_out_sideband`` to zero at once,
 for as long as the reset lasts and until the synchronizer releases. The
@@ -543,7 +563,8 @@ Requests that meet
        out in that cycle is not transferred
    * - A transfer offered in the first cycle after the Tx synchronizer
        releases
-     - Not taken at that edge. ``tx_in_ready`` rises at a later edge, and
-       the beat is taken when both are high
+     - Not taken, since ``tx_in_ready`` is low in that cycle.
+       ``tx_in_ready`` rises at the next edge, and the beat is taken at a
+       later edge at which both are high
    * - ``tx_out_ready`` falls in the cycle a beat is first offered
      - The beat holds, and the next beat waits in the skid register

@@ -320,6 +320,10 @@ packet on its own:
 A one-beat packet whose row loses its write slot to the row before it (two
 such packets back to back in one write phase) is written two cycles later
 and leaves at edge 10. The rule of 11 cycles leaves one cycle of margin.
+While ``tx_out_ready`` stays high from the edge that takes a packet's last
+beat on Tx in to the edge that transfers its first beat on Tx out, that
+first beat leaves at most 11 cycles after the last beat arrived, or at most
+2 cycles after the previous packet's last beat left, whichever is later.
 The bench measured 11 as the largest latency of a packet that does not wait
 behind another (the latency and workload runs), and 12 for a packet that
 follows a dropped packet when the packets ahead finish leaving as the
