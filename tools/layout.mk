@@ -82,57 +82,7 @@ $(CTS_DEF): $(call sum,$(PLACED_DEF) $(LAYOUT_SDC) $(SHIFT_SDC) $(CTS_SCRIPTS))
 ECO_OPTIONS := tools/eco_options.tcl
 ECO_FUNCTION_OPTIONS := tools/eco_function_options.tcl
 
-ifneq ($(C1_LEVEL),)
-# Revision C1: the mapping proved against the fixed synthesis, then the
-# rewiring stage on revision C's routed database
-C1_START := build/$(REVC)
-C1_MAPPING := eco/latency_after_drop.mapping
-C1_PLAN := $(BUILD)/eco_plan.tcl
-C1_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
-               asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
-C1_SCRIPTS := flow/config.tcl $(LEVEL_SETTINGS) flow/levels/$(REVC).tcl flow/levels/$(TOP).tcl flow/setup.tcl \
-              flow/eco_rewire.tcl flow/report.tcl flow/clock_report.tcl $(LAYOUT_OPTIONS)
-
-$(C1_START)/6_final.v $(C1_START)/6_final.odb $(C1_START)/6_final.spef:
-	@echo "$@ is missing: revision C1 starts from revision C's layout, which make builds first"; exit 1
-
-# $(1) mapping, $(2) plan
-c1_prove = python3 flow/eco_spares.py --start $(C1_START)/6_final.v --fixed $(C1_NETLIST) $(addprefix --lef ,$(C1_LEFS)) \
-    $(addprefix --liberty ,$(EQ_LIBS)) --ignore 'scan_out.*' --mapping $(1) --plan $(2)
-
-$(C1_PLAN): $(call sum,$(C1_START)/6_final.v $(C1_NETLIST) $(C1_MAPPING) flow/eco_spares.py flow/eco_patch.py)
-	@mkdir -p $(BUILD)/reports
-	@$(call c1_prove,$(C1_MAPPING),$@) > $(BUILD)/reports/eco_spares.txt \
-	    || { grep -v "^eco_spares: mended" $(BUILD)/reports/eco_spares.txt; exit 1; }
-	@grep -v "^eco_spares: mended" $(BUILD)/reports/eco_spares.txt
-
-# The two ties alone, which must fail the proof
-.PHONY: c1-mapping-fault
-
-c1-mapping-fault: $(C1_START)/6_final.v $(C1_NETLIST)
-	@mkdir -p $(BUILD)/faults
-	@if $(call c1_prove,tests/cases/c1_mapping_ties_only.mapping,$(BUILD)/faults/eco_plan.tcl) \
-	        > $(BUILD)/faults/eco_spares.txt 2>&1; then \
-	    echo "c1_faults: FAIL the two ties alone passed the proof"; exit 1; fi
-	@grep -h "differ after\|the solver compared" $(BUILD)/faults/eco_spares.txt
-
-route: $(FINAL_DEF)
-
-$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_DB) $(FINAL_SPEF) &: \
-        $(call sum,$(C1_START)/6_final.odb $(C1_START)/6_final.spef $(C1_PLAN) $(LAYOUT_SDC) $(SHIFT_SDC) $(C1_SCRIPTS))
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	$(LAYOUT_ENV) START_DB=$(C1_START)/6_final.odb START_SPEF=$(C1_START)/6_final.spef ECO_PLAN=$(C1_PLAN) \
-	    SHIFT_SDC=$(SHIFT_SDC) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) \
-	    $(LATE_PNR) -log $(BUILD)/logs/7_eco.log flow/eco_rewire.tcl > /dev/null \
-	    || { tail -20 $(BUILD)/logs/7_eco.log; exit 1; }
-	CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_REPORT=$(BUILD)/reports/6_final_clocks.rpt \
-	    SDC=$(LAYOUT_SDC) $(PNR) -log $(BUILD)/logs/6_final_clocks.log flow/clock_report.tcl > /dev/null \
-	    || { tail -20 $(BUILD)/logs/6_final_clocks.log; exit 1; }
-	@grep -h "^eco:" $(BUILD)/logs/7_eco.log
-	@cat $(BUILD)/reports/7_eco_start_endpoints.rpt $(BUILD)/reports/6_final_endpoints.rpt
-	@cat $(BUILD)/reports/6_final.rpt $(BUILD)/reports/6_final_clocks.rpt
-
-else ifeq ($(ECO_LEVEL),)
+ifeq ($(ECO_LEVEL),)
 # Global route, repair, detailed route, fill and the final netlist
 route: $(FINAL_DEF)
 
@@ -307,7 +257,7 @@ ifeq ($(LEVEL),$(TOP))
 HANDOFF_VIEWS += $(call handoff_files,$(REVB_BUILD),$(REVB_SDC)) $(REVB_BUILD)/handoff/eco_changes.txt
 endif
 
-ifneq ($(ECO_LEVEL)$(C1_LEVEL),)
+ifneq ($(ECO_LEVEL),)
 HANDOFF_VIEWS += $(BUILD)/handoff/eco_changes.txt
 
 $(BUILD)/handoff/eco_changes.txt: $(BUILD)/eco_changes.txt
@@ -594,19 +544,12 @@ closing-report: $(CLOSING_REPORTS)
 
 ECO_PICTURE := $(BUILD)/$(LEVEL)_eco.png
 
-# Revision C1 adds its rerouted nets and the spares and ties it used
-ifneq ($(C1_LEVEL),)
-ECO_PICTURE_START := $(REVC)
-ECO_PICTURE_LEFS := $(C1_LEFS)
-ECO_PICTURE_EXTRA := --nets $(BUILD)/reports/7_eco_nets.txt --spares $(ECO_SPARE_LIST)
-else
 ECO_PICTURE_START = $(ECO_START_$(LEVEL))
 ECO_PICTURE_LEFS = $(ECO_LEFS)
 ECO_PICTURE_EXTRA :=
-endif
 
 eco-picture:
-	@test -n "$(ECO_LEVEL)$(C1_LEVEL)" || { echo "eco_picture: FAIL LEVEL=$(LEVEL) is not one of $(ECO_LEVELS) $(REVC1)"; exit 1; }
+	@test -n "$(ECO_LEVEL)" || { echo "eco_picture: FAIL LEVEL=$(LEVEL) is not one of $(ECO_LEVELS)"; exit 1; }
 	@mkdir -p $(BUILD)/logs
 	$(KLAYOUT_PYTHON) flow/eco_picture.py --level $(LEVEL) --start $(ECO_PICTURE_START) --before $(ECO_BEFORE) \
 	    --after $(ECO_AFTER) --changes $(ECO_CHANGES) $(addprefix --lef ,$(ECO_PICTURE_LEFS)) $(ECO_PICTURE_EXTRA) \
@@ -624,7 +567,7 @@ SPARE_PICTURE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_22012
                           asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
 
 spare-picture:
-	@test -n "$(SPARES)" || { echo "spare_picture: FAIL LEVEL=$(LEVEL) has no spares, only $(REVC) has"; exit 1; }
+	@test -n "$(SPARES)" || { echo "spare_picture: FAIL LEVEL=$(LEVEL) has no spares, only $(REVC) and $(REVC1) have"; exit 1; }
 	@mkdir -p $(BUILD)/logs
 	$(KLAYOUT_PYTHON) flow/spare_picture.py --level $(LEVEL) --def $(FINAL_DEF) \
 	    $(addprefix --lef ,$(SPARE_PICTURE_LEFS)) --out $(SPARE_PICTURE) \
