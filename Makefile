@@ -17,11 +17,11 @@ ECO_SOURCES := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_NETLIST := $(ECO_DIR)/1_synth.v
 
-# Revision C1 takes a second patch on top of the first, in a copy of its
+# Revision C1 takes two more patches on top of the first, in a copy of its
 # own, and that copy's synthesis
 REVC1 := $(TOP)_revc1
 C1_DIR := build/eco_c1
-C1_PATCH := eco/latency_after_drop.patch
+C1_PATCH := eco/latency_after_drop.patch eco/drop_runs.patch
 C1_SOURCES := $(C1_DIR)/src
 C1_DESIGN := $(C1_DIR)/design.json
 C1_NETLIST := $(C1_DIR)/1_synth.v
@@ -61,18 +61,17 @@ SPARES := 1
 # Global placement in a session of its own, as flow/place.tcl explains
 PLACE_SESSIONS := 2
 endif
-# Revision C1 rewires revision C's routed database to the fixed sources,
-# keeping its scan chains and constraints
+# Revision C1 lays out the fixed synthesis afresh with revision C's
+# settings and constraints
 ifeq ($(LEVEL),$(REVC1))
-C1_LEVEL := 1
+LAYOUT_NETLIST := $(C1_NETLIST)
 LAYOUT_SDC := constraints/$(TOP)_revb_func.sdc
-SCAN_CHAINS := build/$(REVC)/scan_chains.txt
 SYNTH_NETLIST := $(C1_NETLIST)
 OWN_RTL = $(C1_RTL_FILES)
 OWN_MODEL := $(C1_SOURCES)/tb/cso_model_pkg.sv
 OWN_DIR := build/own-checks-$(LEVEL)
 SPARES := 1
-ECO_SPARE_LIST := $(BUILD)/reports/7_eco_spares.txt
+PLACE_SESSIONS := 2
 endif
 # The RTL's default, so that netlist, bench and equivalence agree unless make says otherwise
 SUM_ENGINES ?= $(shell sed -n 's/.*parameter int SUM_ENGINES = \([0-9]\).*/\1/p' rtl/cso.sv)
@@ -163,7 +162,8 @@ $(C1_DESIGN): $(call eco_sum,$(ECO_DESIGN) $(ECO_RTL_FILES) $(ECO_TB_FILES) $(C1
 	@rm -rf $(C1_SOURCES)
 	@mkdir -p $(C1_SOURCES)
 	@cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(C1_SOURCES)/
-	cd $(C1_SOURCES) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/$(C1_PATCH)
+	cd $(C1_SOURCES) && for patch in $(C1_PATCH); do \
+	    patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; done
 	python3 eco/design.py design.json $(C1_SOURCES) $@
 
 $(C1_RTL_FILES) $(C1_TB_FILES): $(C1_DESIGN) ;
@@ -283,69 +283,48 @@ c1-seeds-verilator: $(C1_DESIGN)
 	@$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(C1_SEED_DIR)/verilator SIM_RTL="$(C1_SEED_RTL)" \
 	    SIM_BENCH="$(C1_BENCH)" SIM_TESTS="$(C1_SEED_RUNS)" SIM_THREADS=2 > $(C1_SEED_DIR)/verilator.txt 2>&1
 
-# A listed miss of the fixed sources: a drop behind a long packet and four
-# or eight short ones, which the read side does not step over in time. The
-# run must still fail at 12 cycles, and once it passes, its pending row goes.
-.PHONY: c1-misses
+# Revision C1's directed runs behind drops, in both simulators: runs of one
+# to three drops queued while Tx out is held off, and a drop fourth or later
+# from the head behind short packets. On the sources without the drop queue
+# (revision C's with the first fix alone), every run must fail on the
+# latency rule.
+C1_DIRECTED := drop_runs drop_behind_short
+C1_BEFORE_SOURCES := $(C1_DIR)/before
+C1_BEFORE_RTL := $(addprefix $(C1_BEFORE_SOURCES)/,$(RTL_FILES))
+C1_LATENCY_MISS := FAIL Tx out: packet [0-9]* took [0-9]* cycles
 
-c1-misses: $(C1_DESIGN)
-	@$(MAKE) --no-print-directory sim SIM_DIR=$(C1_DIR)/misses SIM_RTL="$(C1_RTL_FILES)" SIM_BENCH="$(C1_BENCH)" \
-	    SIM_TESTS=drop_behind_short > $(C1_DIR)/misses.txt 2>&1; \
-	if grep -q "^drop_behind_short: FAIL Tx out: packet [0-9]* took 12 cycles, limit 11" $(C1_DIR)/misses.txt; then \
-	    echo "c1_misses: $$(grep -h '^drop_behind_short:' $(C1_DIR)/misses.txt), listed as latency_after_drop"; \
-	else \
-	    cat $(C1_DIR)/misses.txt; echo "c1_misses: FAIL drop_behind_short no longer fails as listed"; exit 1; \
-	fi
+.PHONY: c1-directed c1-directed-before
 
-# Revision C1's own checks on bad inputs: the two ties alone must fail the
-# mapping's proof, and the spare check must fail on revision C1's layout
-# without the stage's list of tied pins and with a wrong one
-C1_FAULT_DIR := build/$(REVC1)/faults
+c1-directed: $(C1_DESIGN)
+	@mkdir -p $(C1_DIR)/directed
+	@status=0; \
+	$(MAKE) --no-print-directory sim SIM_DIR=$(C1_DIR)/directed SIM_RTL="$(C1_RTL_FILES)" SIM_BENCH="$(C1_BENCH)" \
+	    SIM_TESTS="$(C1_DIRECTED)" > $(C1_DIR)/directed/sim.txt 2>&1 || status=1; \
+	$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(C1_DIR)/directed SIM_RTL="$(C1_RTL_FILES)" \
+	    SIM_BENCH="$(C1_BENCH)" SIM_TESTS="$(C1_DIRECTED)" > $(C1_DIR)/directed/verilator.txt 2>&1 || status=1; \
+	for simulator in sim verilator; do sed -n "s/^\([a-z_]*: \(pass\|FAIL\)\)/$$simulator \1/p" \
+	    $(C1_DIR)/directed/$$simulator.txt; done; \
+	[ $$status = 0 ] && echo "c1_directed: PASS $(C1_DIRECTED) in both simulators" \
+	    || { echo "c1_directed: FAIL"; exit 1; }
 
-.PHONY: c1-faults
+$(C1_BEFORE_RTL): $(call eco_sum,$(ECO_RTL_FILES) eco/latency_after_drop.patch)
+	@rm -rf $(C1_BEFORE_SOURCES)
+	@mkdir -p $(C1_BEFORE_SOURCES)
+	@cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(C1_BEFORE_SOURCES)/
+	@cd $(C1_BEFORE_SOURCES) && patch -p1 --forward --no-backup-if-mismatch < $(CURDIR)/eco/latency_after_drop.patch > /dev/null
 
-c1-faults:
-	@mkdir -p $(C1_FAULT_DIR)
-	@$(MAKE) --no-print-directory LEVEL=$(REVC1) c1-mapping-fault
-	@for case in none:- wrong:tests/cases/c1_eco_spares_wrong.txt; do \
-	    name=$${case%%:*}; list=$${case#*:}; [ "$$list" = - ] && list=; \
-	    if LEVEL=$(REVC1) CHECK_DEF=build/$(REVC1)/6_final.def SPARE_LIST=$(C1_FAULT_DIR)/spares_$$name.txt ECO_SPARES=$$list \
-	        $(PNR) -log $(C1_FAULT_DIR)/spares_$$name.log tests/check_spares.tcl > /dev/null; then \
-	        echo "c1_faults: FAIL the spare check passed with the list $$name"; exit 1; fi; \
-	    grep -q "^FAIL spare_ties" $(C1_FAULT_DIR)/spares_$$name.log \
-	        || { echo "c1_faults: FAIL no spare_ties failure with the list $$name"; exit 1; }; \
-	    echo "list $$name: $$(grep -h '^FAIL spare_ties' $(C1_FAULT_DIR)/spares_$$name.log | cut -c1-160)"; \
-	done
-	@echo "c1_faults: PASS the ties alone fail the proof, and the spare check fails without the list and with a wrong one"
-
-# Spare gates and ties within about 20 um of the changed cone on revision
-# C's layout, as the spare check measures distance
-.PHONY: c1-reach c1-reach-level
-
-c1-reach:
-	@$(MAKE) --no-print-directory LEVEL=$(REVC1) c1-reach-level
-
-c1-reach-level: build/$(REVC)/6_final.def build/$(REVC)/6_final.v
-	@python3 flow/eco_reach.py --def build/$(REVC)/6_final.def --netlist build/$(REVC)/6_final.v \
-	    --mapping $(C1_MAPPING) $(addprefix --lef ,$(C1_LEFS))
-
-# The two spare-gate mappings that were not taken, each proved and laid out
-# by the same stage in a folder of its own, with the slack at the macro
-# address and the read side's endpoints. They keep the record's figures
-# reproducible; neither is part of revision C1.
-C1_ALTERNATIVES := aoi22 or2
-
-.PHONY: c1-alternatives
-
-c1-alternatives:
-	@for name in $(C1_ALTERNATIVES); do \
-	    $(MAKE) --no-print-directory LEVEL=$(REVC1) BUILD=build/$(REVC1)-$$name \
-	        C1_MAPPING=eco/alternatives/latency_after_drop_$$name.mapping build/$(REVC1)-$$name/6_final.def \
-	        > build/$(REVC1)-$$name.log 2>&1 || { tail -20 build/$(REVC1)-$$name.log; exit 1; }; \
-	    echo "== mapping $$name"; \
-	    grep -h "^eco_spares: \(PASS\|FAIL\|the solver\)\|^eco: " build/$(REVC1)-$$name.log; \
-	    cat build/$(REVC1)-$$name/reports/6_final_endpoints.rpt; \
-	done
+c1-directed-before: $(C1_DESIGN) $(C1_BEFORE_RTL)
+	@mkdir -p $(C1_DIR)/directed-before
+	@$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(C1_DIR)/directed-before SIM_RTL="$(C1_BEFORE_RTL)" \
+	    SIM_BENCH="$(C1_BENCH)" SIM_TESTS="$(C1_DIRECTED)" > $(C1_DIR)/directed-before/verilator.txt 2>&1; \
+	status=0; \
+	for test in $(C1_DIRECTED); do \
+	    line=$$(grep -h "^$$test: " $(C1_DIR)/directed-before/verilator.txt); \
+	    echo "$$line"; \
+	    echo "$$line" | grep -q "$(C1_LATENCY_MISS)" || status=1; \
+	done; \
+	[ $$status = 0 ] && echo "c1_directed_before: PASS every run fails on the latency rule without the drop queue" \
+	    || { echo "c1_directed_before: FAIL a run did not fail on the latency rule"; exit 1; }
 
 # Layout, from tools/layout.mk
 floorplan: $(FLOORPLAN_DEF)
@@ -547,9 +526,7 @@ $(addprefix signoff-run-,$(REVC) $(ECO_LEVELS) $(REVC1)): signoff-run-%:
 # its routed netlist, with utilization and aspect judged on its placed layout.
 # An ECO level has no placed layout of its own, and adds its change list and
 # the check of its [frozen] table.
-ifneq ($(C1_LEVEL),)
-LEVEL_CHECKS := floorplan-check-routed eco-changes
-else ifeq ($(ECO_LEVEL),)
+ifeq ($(ECO_LEVEL),)
 LEVEL_CHECKS := floorplan-check floorplan-check-routed
 else
 LEVEL_CHECKS := floorplan-check-routed eco-changes frozen-except
@@ -598,12 +575,7 @@ own-checks-revb: $(REVB_FINAL_DEF)
 # functional ECO level's, with every instance named, from its own. The count
 # goes with the level's hand-off views.
 ECO_LIMIT_PCT := 3
-ifneq ($(C1_LEVEL),)
-ECO_CHANGES := $(BUILD)/eco_changes.txt
-ECO_BEFORE := build/$(REVC)/6_final.def
-ECO_AFTER := $(FINAL_DEF)
-ECO_LIST := --list
-else ifeq ($(ECO_LEVEL),)
+ifeq ($(ECO_LEVEL),)
 ECO_CHANGES := $(REVB_BUILD)/eco_changes.txt
 ECO_BEFORE := $(FINAL_DEF)
 ECO_AFTER := $(REVB_FINAL_DEF)

@@ -252,11 +252,8 @@ synth = "build/eco_c1/1_synth.v"
 def = "build/cso_revc1/6_final.def"
 gds = "build/cso_revc1/6_final.gds"
 
-# Revision C's layout with one new gate and five rewired pins. No spare gate
-# could take the new select term within the address path's margin, so the
-# change adds a cell in a free site and keeps placement rather than the base
-# layers, and the read side's registers get a new next state, so logic is
-# not kept either.
+# Revision C1 is laid out afresh with revision C's settings, so only
+# revision C's pins, pin order and outline are kept, for the chip's floorplan
 [frozen]
 start = "build/cso_revc/6_final.def"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["pins", "pin_order", "outline"]

@@ -1,3 +1,3 @@
-# Revision C1: the metal-only ECO on revision C's routed database, with its settings
+# Revision C1: revision C's settings, laid out afresh from the fixed sources
 
 source [file join [file dirname [info script]] cso_revc.tcl]
