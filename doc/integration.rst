@@ -700,15 +700,10 @@ gone.
      - +16.0 ps
      - 21.3 / 9.8 ps
      - 24.9 / 11.5 ps
-   * - Revision C1
-     - +12.2 ps (signoff-c1-4)
-     - +16.0 ps
-     - 21.3 / 9.8 ps
-     - 24.9 / 11.5 ps
 
 The flow's figures come from ``make closing-report`` on each level's routed
 layout (run closing-1, on the layouts of release-4 and of fn-eco-2, and
-closing-revc-1 on revc-6, closing-c1-1 on c1-stage-1), with the flow's
+closing-revc-1 on revc-6), with the flow's
 own extraction. The transitions
 are those at the clock ports.
 
@@ -785,33 +780,17 @@ die's 368 windows.
 Revision C1
 -----------
 
-Revision C1 (``cso_revc1``) is revision C with the latency miss behind a
-dropped packet fixed, for the chip's revision that reuses revision C's base
-layers where it can. Its ports, pins, outline, macros, clock trees, grid,
-budgets, modes and SDCs are revision C's, so the chip takes it in place of
-revision C with the same constraints. ``make LEVEL=cso_revc1 handoff``
-builds its views into ``build/cso_revc1/handoff/`` with the same file names
-as revision A's, and adds ``eco_changes.txt``, ``spare_cells.txt`` and
-``decap_cells.txt``. ``make LEVEL=cso_revc1 handoff-check`` reads them
-back (handoff-7, largest gap 0.83 ps).
-
-The change is not metal-only. It adds one cell, an AOI221x1 (SLVT) named
-``c1_bit0`` at x = 198.18, y = 94.91 um, beside the read side's row adder,
-which takes the place of two decap cells (``DECAP_160`` and
-``DECAP_161``, 21,482 decaps remain). Two OR gate inputs move to the tie of
-spare group ``spare_north_g7``, one adder input moves to the new gate, and
-nine nets are routed again. No other cell is added, removed, moved or
-resized, and no spare gate is used. A change in the spares alone was
-proved too, but each such mapping put a spare gate and about 13 um of wire
-on the way to the macro address and missed setup there by 32.0 or 38.5 ps
-at SS (c1-alt-1), so the one new cell was placed instead. The chip's
-revision therefore needs new masks for the base layers over that site as
-well as for the metal.
-
-Its flow figures at the routed layout (closing-c1-1) are revision C's:
-``tx_clk`` rises in 21.3 ps at SS and 9.8 ps at FF, ``rx_clk`` in 24.9 and
-11.5 ps, hold at FF is +16.0 ps on ``tx_clk`` and +16.1 ps on ``rx_clk``,
-and setup at SS is +11.0 and +39.9 ps.
+Revision C1 (``cso_revc1``) is revision C with a read side that meets the
+latency rule behind dropped packets, laid out afresh with revision C's
+settings. Its ports, pins, pin order, outline, budgets, modes and SDCs are
+revision C's, and its [frozen] table checks the pins, pin order and outline
+against revision C's layout, so the chip takes it in place of revision C
+with the same constraints and floorplan. It needs new masks for every
+layer. ``make LEVEL=cso_revc1 handoff`` builds its views into
+``build/cso_revc1/handoff/`` with the same file names as revision A's, and
+adds ``spare_cells.txt`` and ``decap_cells.txt``. The layout of these
+sources has not yet been signed off, and its views have not been built, so
+it has no figures here yet (runs record "Drop runs").
 
 Compact derivative
 ------------------

@@ -473,23 +473,23 @@ short packet that follows a long one waits for it. For example, a 1-beat
 packet taken right after a 150-beat one leaves about 150 cycles later, while
 the same packet taken on its own leaves within 11.
 
-Revisions A, B, A1, B1 and C and the compact derivative miss this by one
-cycle in one case. When a packet follows a dropped oversize packet and the
-packets ahead of the drop finish leaving just as its record arrives, about
-nine cycles after its last beat, the packet behind the drop can leave after
-12 cycles. The read side then read the dropped packet's own first row while
-it waited for the record, over the next packet's row that was already
-staged. Revision C1 reads the next packet's first row for as long as a
-dropped head waits, and meets the limit in that case too.
+Revisions A, B, A1, B1 and C and the compact derivative miss this rule
+behind dropped oversize packets, in three cases:
 
-A second case misses the limit by one cycle at every level, revision C1
-included. When short packets queue behind a long one so that a dropped
-packet is the fourth or a later packet counted from the head as the long
-packet's last beat leaves, the read side steps over the drop one read
-slot late, and the packet behind it can leave after 12 cycles. For
-example, a 9,216-byte packet ending in segment 0, an 8-byte packet in
-segment 1 of the same beat, and in the next beat an 8-byte packet and a
-dropped 9,217-byte packet from segment 1. This is listed as a miss.
+* A packet that follows a dropped packet when the packets ahead finish
+  leaving as the drop's record arrives, about nine cycles after its last
+  beat, can leave after 12 cycles.
+* When short packets queue behind a long one so that a dropped packet is
+  the fourth or a later packet counted from the head, the packet behind it
+  can leave after 12 cycles.
+* When two or three dropped packets queue back to back behind a packet
+  while ``tx_out_ready`` is low, the packet behind them can leave one or
+  more cycles past the rule, since each drop is skipped in a cycle of its
+  own.
+
+Revision C1 meets the rule in these cases. It skips a run of dropped
+packets in one cycle and reads the first row of the packet after the run
+ahead of time, wherever the run lies in the queue.
 
 The block takes one beat per cycle without a break for as long as
 ``tx_out_ready`` stays high, for any mix of packets of 42 bytes or more

@@ -215,24 +215,25 @@ the pointer had passed it when the row was read, so a row read while the
 DMA engine paused inside it is read again before its second beat is used.
 
 The read side sends packets in sequence order. While beats go out it reads
-the row two beats ahead. A dropped packet is skipped without a read of its
-own. The ingress marks a packet as cut on the beat that passes the length
-limit, about eight cycles before its record arrives, and the store keeps
-these marks by sequence number. When the beat two ahead falls in a marked
-packet (the second or third after the head), the read goes to the first row
-of the packet after it instead, because the skip takes the cycle in which
-the drop's beats would have gone. The drop's first beat is still sent when
-its start is shared, and this comes from the start queue rather than from
-the records, which arrive too late in the cycle for the macro address. A
-marked head that waits for its record has the next packet's first row read
-in the meantime, since a marked head is always skipped and none of its rows
-is needed. Up to revision C this was done only when the head's first beat
-was already in R2. Otherwise the read side read the head's own first row,
-which could throw away a row that the step over the drop had already
-staged, and the skip's read then fell on a write slot, one cycle late.
-Revision C1 drops that condition. For example, with a 104-byte packet queued behind a
-9,600-byte one and followed by a dropped 9,601-byte packet, the packet
-after the drop leaves 2 cycles after the 104-byte packet's last beat.
+the row two beats ahead. The ingress marks a packet as cut on every beat
+from the one that passes the length limit to its last, and the store keeps
+the cut packets in a drop queue of three entries, oldest first, each with
+its start beat and, once it has started, the start of the packet after it.
+The ingress stores 144 beats of a packet before it cuts it, so the 511
+beats in use never hold more than three. Cut packets that follow each other
+in sequence form a run. A run at the head is skipped in one cycle, without
+a read of its own, as soon as the packet after the run has started, and its
+records are never queued for the read side: the store counts them as they
+arrive and passes over them. When the beat two ahead falls in the oldest
+run behind the head, wherever it lies in the queue, the read goes to the
+first row of the packet after the run instead, because the skip takes the
+cycle in which the run's beats would have gone. The run's first beat is
+still sent when its start is shared. Both candidate rows, one beat ahead
+and two, are formed from registers before the late choice between them. For
+example, a 58-byte packet queued behind a short packet and two or three
+dropped 9,217-byte packets while Tx out is held off leaves within the rule
+once Tx out is free (``drop_runs``). Revisions A to C skip one dropped packet a cycle, and only once its
+record has come.
 Each bank of the store keeps a two-entry queue in
 front of the read side, filled straight from S5 when the bank has caught up
 and from the register files when it lags, so up to two records a cycle can
@@ -325,14 +326,13 @@ beat on Tx in to the edge that transfers its first beat on Tx out, that
 first beat leaves at most 11 cycles after the last beat arrived, or at most
 2 cycles after the previous packet's last beat left, whichever is later.
 The bench measured 11 as the largest latency of a packet that does not wait
-behind another (the latency and workload runs), and 12 for a packet that
-follows a dropped packet when the packets ahead finish leaving as the
-drop's record arrives. That case is a miss of every released level, and
-revision C1 fixes it (section "Revision C1" below). A second case misses at every
-level, revision C1 included: when short packets behind a long one put the
-drop fourth or later counted from the head, the step over it looks only at
-the two packets after the head, so its read comes one read slot late and
-the packet behind leaves after 12 cycles.
+behind another (the latency and workload runs). Revisions A to C miss the
+rule behind dropped packets in three cases: when the packets ahead finish
+leaving as the drop's record arrives (12 cycles), when short packets put the
+drop fourth or later counted from the head (12 cycles), and when two or
+three drops queue back to back while Tx out is held off (the first miss of
+``drop_runs`` in ``make c1-directed-before`` took 13 cycles). Revision C1's read side meets the rule in all three (section
+Backend).
 
 Memories
 --------
@@ -1586,77 +1586,33 @@ its tie. The scan checks skip exactly the ``spare_*`` flops, and their
 fault runs include a spare flop stitched into a chain and an unchained
 design flop. ``make region-counts`` gives the table above.
 
-Revision C1: latency behind a dropped packet
---------------------------------------------
+Revision C1: latency behind dropped packets
+-------------------------------------------
 
-Revision C1 brings the packet behind a dropped packet within 11 cycles on
-revision C's routed database. The RTL change is one term: ``look_second``
-no longer asks for ``preloaded`` (the second patch,
-``eco/latency_after_drop.patch``, applied after the first to a copy of the
-sources in ``build/eco_c1``). Only ``cso_revc1`` takes it.
-
-Mapping
-~~~~~~~
-
-In revision C's netlist the inverted ``preloaded`` reaches the row select
-through two copies of the term (OR4 ``_091592_`` and OR3 ``remap23658``),
-and both pins go to a spare group's tie-low net. That alone is not the
-fix. The read row is one adder shared by ``needed`` and ``second_target``,
-and synthesis folded the select into bit 0 (``_097272_``) on the grounds
-that the select implied ``preloaded``, so the increment was taken as 1
-whenever the second packet's row was chosen. With the ties alone, 72 inputs
-still differ on random vectors, among them every macro address bit and
-``read_row_issued[8]``. The fixed bit 0 depends on the select in both
-polarities:
-
-``bit0 = ~((select & _046780_) | (~select & _037450_) | ~pointer[0])``
-
-so it needs a gate that the select enters. No existing net can take the
-place of ``_086982_`` pin A1 or ``_097272_`` pin B, since a search over
-every net of the layout at each pin found none. Two spare groups lie
-within 20 um of the changed cone (``make c1-reach``), ``spare_north_g7`` at
-11.0 um and ``spare_store_g2`` at 12.0 um, with 24 free spare gates between
-them. Three mappings were tried, each proved before layout. The two that use
-spare gates put a gate and about 13 um of wire on the select's way to the
-macro address, where revision C had 10.9 ps (``make c1-alternatives`` lays
-both out with the same stage, ``eco/alternatives``):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - Mapping
-     - Proof
-     - Setup at the macro address, SS
-   * - Two ties alone
-     - Fails: 72 inputs differ
-     - Not laid out
-   * - Ties, spare AOI22 and INV into ``_097272_`` pin B
-     - Proved
-     - -32.0 ps
-   * - Ties, spare OR2 ahead of ``_086982_`` pin A1
-     - Proved
-     - -38.5 ps
-
-So revision C1 takes the fallback. A new AOI221x1 (SLVT) computes bit 0 in
-a free site beside ``_097272_``, which stays in place and drives nothing,
-and the two ties stay on spare group ``spare_north_g7``. No start cell is
-moved, removed or resized. The change is not metal-only, since it adds one
-cell, so the [frozen] table keeps placement instead of the base layers.
-``eco/latency_after_drop.mapping`` holds the change, and
-``flow/eco_spares.py --mapping`` checks it on 4,096 random vectors and
-proves every register, macro and port input that it reaches equal to the
-fixed synthesis with the solver, before ``flow/eco_rewire.tcl`` makes it
-on revision C's database and reroutes the touched nets only.
+Revision C1 is revision C's design with a read side that meets the latency
+rule behind dropped packets (section Backend), laid out afresh with
+revision C's settings, constraints, outline, pins and pin order. Its
+sources are revision C's with two more patches applied to a copy in
+``build/eco_c1``: ``eco/latency_after_drop.patch``, which reads the next
+packet's first row while a dropped head waits for its record, and
+``eco/drop_runs.patch``, which adds the drop queue, skips a run of cut
+packets in one cycle, steps over the oldest run wherever it lies, and no
+longer queues the records of dropped packets. Only ``cso_revc1`` takes
+them. Its [frozen] table keeps revision C's pins, pin order and outline, so
+the chip's floorplan takes it in revision C's place.
 
 Checks
 ~~~~~~
 
-The sign-off bench's latency test holds the directed cases behind a drop.
-``make c1-seeds`` runs the functional ECO's three tests and the latency
-test at seeds 1 to 60 in both simulators, on the fixed sources or, with
-``C1_SEED_SOURCES=revc``, on revision C's. The spare check reads the
-stage's list of tied pins and used spares and reports spares by type as
-used or unused. ``make c1-faults`` must see the two ties alone fail the
-proof, and the spare check fail on revision C1's layout without the list
-and with a wrong one.
+The sign-off bench's latency test holds the directed cases behind one drop
+and behind two and three drops queued while Tx out is held off. ``make
+c1-directed`` runs ``drop_runs`` (one to three drops behind every packet
+length from 64 to 1,024 bytes, with ``tx_out_ready`` rising at the short
+packet's last beat or one or two edges earlier, in both write phases) and
+``drop_behind_short`` in both simulators, and ``make c1-directed-before``
+must see both fail on the latency rule on the sources without the drop
+queue. ``make c1-seeds`` runs the functional ECO's three tests and the
+latency test at seeds 1 to 60 in both simulators, on the fixed sources or,
+with ``C1_SEED_SOURCES=revc``, on revision C's. The bench counts a packet
+against the rule only when ``tx_out_ready`` was high at every edge from the
+one that took its last beat in.

@@ -767,3 +767,53 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Revision C1
+   * - drop-scratch-1
+     - c05bc88's patch before the rows ahead were formed early, scratch copy
+     - Verilator, the ten sign-off tests and the functional ECO's three tests and the latency test at seeds 1 to 60, bench without the new cases: 250 of 250 pass, latency 11
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Drop runs
+   * - drop-runs-1
+     - c05bc88 (bench), revision C's sources with the first fix
+     - make c1-directed-before in Verilator: drop_runs fails at 13 cycles, drop_behind_short at 12, as required
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Drop runs
+   * - drop-runs-2
+     - c05bc88
+     - make c1-directed in both simulators: drop_runs and drop_behind_short pass in the simulator and in Verilator, latency 11
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Drop runs
+   * - drop-layout-1
+     - c05bc88's patch before the rows ahead were formed early
+     - revision C1 afresh: stopped at global route by the flow's entry rule
+     - -37.2 (path delay), -17.3 (macro address)
+     - -1581.5
+     - +16.0
+     - n/a
+     - n/a
+     - 10641.3 at global route
+     - Drop runs
+   * - drop-layout-2
+     - c05bc88
+     - revision C1 afresh: routed with decap, hold repaired on extracted wires, GDS; 64,426 placed and 76,365 routed cells
+     - +17.0 (+10.4 at global route)
+     - 0.0
+     - +16.0
+     - 114% at the tightest spot
+     - 0 router violations
+     - 10734.3
+     - Drop runs
