@@ -142,8 +142,13 @@ spare cells in 39 groups and 3 Rx pairs, 21,443 decap cells, picture
 Not done
 --------
 
-* The sign-off run of revision C1's new layout, our own checks on its
-  routed netlist, its hand-off views and ``make c1-seeds`` on these sources
-  have not run.
+* A sign-off run of this layout (signoff-c1-5, ``-j 12``, started at 12:47)
+  had passed lock, placement, size, structure, grid, design, macros,
+  crossings, equiv, parasitics, electrical, slack, corners, frozen, lvs and
+  rtl by 13:14, and was ended by the stop before its bench, coverage,
+  mutants, DRC and power checks finished. There is no verdict, so revision
+  C1 is not signed off.
+* Our own checks on its routed netlist, its hand-off views and ``make
+  c1-seeds`` on these sources have not run.
 * The second and third cases were not run on the RTL of A, B and the
   derivative.
