@@ -139,6 +139,11 @@ spare cells in 39 groups and 3 Rx pairs, 21,443 decap cells, picture
 .. image:: cso_revc1_spares.png
    :width: 500
 
+Its placed layout (``make LEVEL=cso_revc1 layout-picture``):
+
+.. image:: cso_revc1_place.png
+   :width: 500
+
 Not done
 --------
 
@@ -147,7 +152,27 @@ Not done
   crossings, equiv, parasitics, electrical, slack, corners, frozen, lvs and
   rtl by 13:14, and was ended by the stop before its bench, coverage,
   mutants, DRC and power checks finished. There is no verdict, so revision
-  C1 is not signed off.
+  C1 is not signed off. The groups that finished:
+
+  ::
+
+      PASS  lock         3 of 3 items passed, 0 s
+      PASS  placement    4 of 4 items passed, 79 s
+      PASS  size         2 of 2 items passed, 90 s
+      PASS  structure    7 of 7 items passed, 116 s
+      PASS  grid         7 of 7 items passed, 119 s
+      PASS  design       14 of 14 items passed, 206 s
+      PASS  macros       11 of 11 items passed, 228 s
+      PASS  crossings    5 of 5 items passed, 261 s
+      PASS  equiv        6 of 6 items passed, 313 s
+      PASS  parasitics   3 of 3 items passed, 356 s
+      PASS  electrical   13 of 13 items passed, 358 s
+      PASS  slack        45 of 45 items passed, 384 s
+      PASS  corners      11 of 11 items passed, 398 s
+      PASS  frozen       3 of 3 items passed, 456 s
+      PASS  lvs          7 of 7 items passed, 609 s
+      PASS  rtl          7 of 7 items passed, 893 s
+
 * Our own checks on its routed netlist, its hand-off views and ``make
   c1-seeds`` on these sources have not run.
 * The second and third cases were not run on the RTL of A, B and the
