@@ -284,8 +284,9 @@ c1-seeds-verilator: $(C1_DESIGN)
 	    SIM_BENCH="$(C1_BENCH)" SIM_TESTS="$(C1_SEED_RUNS)" SIM_THREADS=2 > $(C1_SEED_DIR)/verilator.txt 2>&1
 
 # Revision C1's directed runs behind drops, in both simulators: runs of one
-# to three drops queued while Tx out is held off, and a drop fourth or later
-# from the head behind short packets. On the sources without the drop queue
+# to three drops queued while Tx out is held off, two runs with a packet of
+# one or two beats between them, and a drop fourth or later from the head
+# behind short packets. On the sources without the drop queue
 # (revision C's with the first fix alone), every run must fail on the
 # latency rule.
 C1_DIRECTED := drop_runs drop_behind_short

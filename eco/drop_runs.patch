@@ -1,6 +1,6 @@
 --- a/rtl/cso_backend.sv
 +++ b/rtl/cso_backend.sv
-@@ -87,13 +87,18 @@
+@@ -87,13 +87,23 @@
    logic [1:0][120:0] record;
    logic [1:0]        record_absent;
    logic [1:0]        record_release;
@@ -22,10 +22,15 @@
 +  logic              run_shared;
 +  logic              run_resume_known;
 +  logic [8:0]        run_resume;
++  logic              later_valid;
++  logic [8:0]        later_start;
++  logic              later_shared;
++  logic              later_resume_known;
++  logic [8:0]        later_resume;
  
    cso_desc_store u_desc_store (
      .clk           (clk),
-@@ -102,6 +107,7 @@
+@@ -102,6 +112,7 @@
      .start_valid   (start_valid),
      .start_seq     (start_seq),
      .start_beat    (start_beat),
@@ -33,7 +38,7 @@
      .done_valid    (done_valid),
      .done_seq      (done_seq),
      .done_record   (done_record),
-@@ -109,17 +115,20 @@
+@@ -109,17 +120,25 @@
      .record_valid  (record_valid),
      .record        (record),
      .record_absent (record_absent),
@@ -56,11 +61,16 @@
 +    .run_start     (run_start),
 +    .run_shared    (run_shared),
 +    .run_resume_known(run_resume_known),
-+    .run_resume    (run_resume)
++    .run_resume    (run_resume),
++    .later_valid   (later_valid),
++    .later_start   (later_start),
++    .later_shared  (later_shared),
++    .later_resume_known(later_resume_known),
++    .later_resume  (later_resume)
    );
  
    // Read scheduling and beat choice
-@@ -148,13 +157,19 @@
+@@ -148,13 +167,24 @@
      .record        (record),
      .record_absent (record_absent),
      .record_release(record_release),
@@ -81,6 +91,11 @@
 +    .run_resume_known(run_resume_known),
 +    .run_resume    (run_resume),
 +    .run_release   (run_release),
++    .later_valid   (later_valid),
++    .later_start   (later_start),
++    .later_shared  (later_shared),
++    .later_resume_known(later_resume_known),
++    .later_resume  (later_resume),
      .beat_ready    (beat_ready),
      .beat_load     (beat_load),
      .beat_data_load(beat_data_load),
@@ -97,7 +112,7 @@
  module cso_buffer_read
    import cso_pkg::*;
  (
-@@ -22,13 +22,19 @@
+@@ -22,13 +22,24 @@
    input  logic [1:0][120:0]      record,
    input  logic [1:0]             record_absent,
    output logic [1:0]             record_release,
@@ -120,10 +135,15 @@
 +  input  logic                   run_resume_known,
 +  input  logic [8:0]             run_resume,
 +  output logic                   run_release,
++  input  logic                   later_valid,
++  input  logic [8:0]             later_start,
++  input  logic                   later_shared,
++  input  logic                   later_resume_known,
++  input  logic [8:0]             later_resume,
  
    input  logic                   beat_ready,
    output logic                   beat_load,
-@@ -185,8 +191,11 @@
+@@ -185,8 +196,11 @@
      end
    end
  
@@ -137,7 +157,7 @@
    logic first_last;
    logic second_same;
    logic second_known;
-@@ -196,37 +205,50 @@
+@@ -196,37 +210,50 @@
    logic skip;
    logic emit;
    logic resolve;
@@ -204,7 +224,7 @@
    assign next_step = next_start - pointer[8:0];
    assign target = pointer + {1'b0, next_step};
  
-@@ -262,7 +284,7 @@
+@@ -262,7 +289,7 @@
    logic release_first;
    logic release_second;
  
@@ -213,7 +233,7 @@
    assign release_second = emit & first_last & second_join & second_last;
    assign record_release[0] = head_seq[0] ? release_second : release_first;
    assign record_release[1] = head_seq[0] ? release_first : release_second;
-@@ -276,13 +298,11 @@
+@@ -276,13 +303,11 @@
        preloaded <= 1'b0;
      end else begin
        if (skip) begin
@@ -230,7 +250,7 @@
        end else if (resolve) begin
          pointer <= target;
          pointer_known <= 1'b1;
-@@ -332,7 +352,7 @@
+@@ -332,7 +357,7 @@
        drop_count <= '0;
      end else begin
        bad_add <= 2'(first_bad) + 2'(second_bad);
@@ -239,7 +259,7 @@
        bad_count <= bad_count + 16'(bad_add);
        drop_count <= drop_count + 16'(drop_add);
      end
-@@ -349,9 +369,6 @@
+@@ -349,82 +374,79 @@
    // written since.
    logic       repeat_beat;
    logic [9:0] needed;
@@ -248,8 +268,9 @@
 -  logic [9:0] ahead;
    logic [8:0] landing_row;
    logic [1:0] landing_fresh;
++  logic [9:0] resume;
    logic       landing_hit;
-@@ -359,9 +376,7 @@
+   logic [9:0] skip_beat;
  
    assign repeat_beat = first_last & second_same & ~second_join;
    assign needed = pointer + 10'(preloaded | beat_data_load);
@@ -258,12 +279,15 @@
 -  assign expect_emit = pointer_known & packet_valid[0] & ~first_drop & beat_ready & (preloaded | stage_hit);
 +  assign expect_emit = pointer_known & packet_valid[0] & ~head_cut & beat_ready & (preloaded | stage_hit);
  
-   // Row that staging holds in the next cycle
+-  // Row that staging holds in the next cycle
++  // Row that staging holds in the next cycle. A skip's target is the
++  // resume, taken here from registers to keep the start queue off the
++  // macro address.
    assign landing_row = read_issued ? read_row_issued : stage_row;
-@@ -369,62 +384,48 @@
-   assign landing_hit = (landing_row == target[9:1]) & landing_fresh[target[0]];
-   assign skip_beat = target + 10'(landing_hit);
- 
+   assign landing_fresh = read_issued ? fresh : stage_fresh;
+-  assign landing_hit = (landing_row == target[9:1]) & landing_fresh[target[0]];
+-  assign skip_beat = target + 10'(landing_hit);
+-
 -  // The beat ahead steps over a dropped packet, the second or the third.
 -  // The skip takes the cycle in which the drop's beats would have gone, so
 -  // we read the first row of the packet after it, which is then staged by
@@ -274,6 +298,24 @@
 -  logic       drop_third;
 -  logic [8:0] drop_start;
 -  logic       drop_shared;
++  assign resume = pointer + {1'b0, run_resume - pointer[8:0]};
++  assign landing_hit = (landing_row == resume[9:1]) & landing_fresh[resume[0]];
++  assign skip_beat = resume + 10'(landing_hit);
++
++  // When the run behind starts right after the target beat, the skip reads
++  // the first row of the packet after that run, since the next read slot
++  // is too late for it. A gap of two beats must not do this, because the
++  // read would replace the row that still holds the second beat.
++  logic [8:0] later_offset;
++  logic [9:0] later_target;
++  logic       skip_step;
++  logic [8:0] skip_row;
++
++  assign later_offset = later_start - run_resume + 9'(later_shared);
++  assign later_target = pointer + {1'b0, later_resume - pointer[8:0]};
++  assign skip_step = later_valid & later_resume_known & landing_hit & (later_offset == 9'd1);
++  assign skip_row = skip_step ? later_target[9:1] : skip_beat[9:1];
++
 +  // The beat ahead steps over the next run of cut packets behind the head,
 +  // wherever it lies in the queue. The skip takes the cycle in which the
 +  // run's beats would have gone, so we read the first row of the packet
@@ -283,7 +325,6 @@
 +  // count from the pointer.
    logic [8:0] drop_offset;
 -  logic [8:0] resume_offset;
-+  logic [9:0] resume;
    logic [9:0] next_beat;
 +  logic [9:0] second_beat;
    logic       next_staged;
@@ -300,7 +341,6 @@
 -  assign drop_offset = drop_start - pointer[8:0] + 9'(drop_shared);
 -  assign resume_offset = (drop_second ? after_beat[1] : after_beat[2]) - pointer[8:0];
 +  assign drop_offset = run_start - pointer[8:0] + 9'(run_shared);
-+  assign resume = pointer + {1'b0, run_resume - pointer[8:0]};
    assign next_beat = pointer + 10'd1;
 +  assign second_beat = pointer + 10'd2;
    assign next_staged = (landing_row == next_beat[9:1]) & landing_fresh[next_beat[0]];
@@ -332,8 +372,9 @@
  
    always_comb begin
 -    if (skip & next_start_known) begin
+-      read_row_next = skip_beat[9:1];
 +    if (skip) begin
-       read_row_next = skip_beat[9:1];
++      read_row_next = skip_row;
      end else if (expect_emit) begin
 -      read_row_next = ahead[9:1];
 -    end else if (look_second) begin
@@ -381,7 +422,7 @@
  
    input  logic [1:0]          done_valid,
    input  logic [1:0][7:0]     done_seq,
-@@ -25,19 +27,22 @@
+@@ -25,19 +27,27 @@
    output logic [1:0]          record_valid,
    output logic [1:0][120:0]   record,
    output logic [1:0]          record_absent,
@@ -408,11 +449,16 @@
 +  output logic [8:0]          run_start,
 +  output logic                run_shared,
 +  output logic                run_resume_known,
-+  output logic [8:0]          run_resume
++  output logic [8:0]          run_resume,
++  output logic                later_valid,
++  output logic [8:0]          later_start,
++  output logic                later_shared,
++  output logic                later_resume_known,
++  output logic [8:0]          later_resume
  );
  
    // Start queue, indexed by sequence number. A start is shared when its
-@@ -66,50 +71,139 @@
+@@ -66,50 +76,151 @@
    end
  
    // The read side asks for the start of a packet whose record has not
@@ -511,6 +557,18 @@
 +  assign run_resume_known = resume_known[run_last];
 +  assign run_resume = resume_beat[run_last];
 +
++  // Run behind the oldest one
++  logic [1:0] later_first;
++  logic [1:0] later_last;
++
++  assign later_first = (run_last == 2'd0) ? 2'd1 : 2'd2;
++  assign later_last = ((later_first == 2'd1) & cut_valid[2] & cut_joined[2]) ? 2'd2 : later_first;
++  assign later_valid = (run_last != 2'd2) & cut_valid[later_first];
++  assign later_start = cut_start[later_first];
++  assign later_shared = cut_shared[later_first];
++  assign later_resume_known = resume_known[later_last];
++  assign later_resume = resume_beat[later_last];
++
 +  // Resumes from this cycle's starts, then the released run out, then the
 +  // push behind the entries left
 +  logic [1:0]            shift;
@@ -586,7 +644,7 @@
    // Two banks by sequence parity
    for (genvar b = 0; b < 2; b++) begin : gen_bank
      logic         lane0_here;
-@@ -148,7 +242,10 @@
+@@ -148,7 +259,10 @@
      logic [1:0][120:0]   entry_next;
      logic [1:0]          entry_load;
      logic                in_flight;
@@ -597,7 +655,7 @@
      logic                consume_entry;
      logic                consume_direct;
      logic [1:0]          kept;
-@@ -159,11 +256,15 @@
+@@ -159,11 +273,15 @@
      logic [2:0]          filled;
  
      // A record that arrives while the bank has nothing waiting is the
@@ -616,7 +674,7 @@
  
      assign consume_entry = record_release[b] & entry_valid[0];
      assign consume_direct = record_release[b] & ~entry_valid[0];
-@@ -174,7 +275,7 @@
+@@ -174,7 +292,7 @@
      assign take_direct = direct & ((after_fetch < 3'd2) | consume_direct);
      assign store_direct = take_direct & ~consume_direct;
      assign issue = fetch_read & (after_fetch < 3'd2);
@@ -625,7 +683,7 @@
  
      always_comb begin
        entry_next[0] = arrive_record[120:0];
-@@ -184,10 +285,10 @@
+@@ -184,10 +302,10 @@
          entry_next[1] = entry[1];
        end else if (kept == 2'd1) begin
          entry_next[0] = consume_entry ? entry[1] : entry[0];
@@ -638,7 +696,7 @@
          entry_next[0] = read_record[120:0];
        end
      end
-@@ -224,10 +325,10 @@
+@@ -224,10 +342,10 @@
          entry_valid[0] <= filled != 3'd0;
          entry_valid[1] <= filled[2] | filled[1];
          in_flight <= issue;
@@ -693,15 +751,40 @@
    .reset    (reset),
 --- a/tb/cso_tb.sv
 +++ b/tb/cso_tb.sv
-@@ -1067,6 +1067,7 @@
+@@ -1067,8 +1067,22 @@
    int             max_latency = 0;
    int             max_own_latency = 0;
    longint         last_out_cycle = -1000;
 +  longint         last_ready_low = -1000;
    int             ready_cycles_without_output = 0;
  
++  // A packet on Tx out has at most IDLE_AFTER_READY idle cycles between
++  // its beats when tx_out_ready was high at the READY_EDGES edges before its
++  // first beat, and at most IDLE_LIMIT otherwise. A packet in which
++  // tx_out_ready falls has no limit.
++  localparam int READY_EDGES = 4;
++  localparam int IDLE_AFTER_READY = 1;
++  localparam int IDLE_LIMIT = 3;
++
++  int             ready_high_edges = 0;
++  int             idle_in_packet = 0;
++  int             idle_allowed = IDLE_LIMIT;
++  bit             held_off_in_packet = 0;
++
    // Packets that left Tx out and the counts that must include them
-@@ -1183,7 +1184,13 @@
+   typedef struct {
+     longint      at;
+@@ -1173,6 +1187,9 @@
+           fail($sformatf("Tx out: packet starts in segment %0d, none expected", s));
+         receiving = expected.pop_front();
+         receive_offset = 0;
++        idle_in_packet = 0;
++        idle_allowed = (ready_high_edges >= READY_EDGES) ? IDLE_AFTER_READY : IDLE_LIMIT;
++        held_off_in_packet = 1'b0;
+         packets++;
+         drops_leaving.push_back('{cycle, receiving.drops_before, receiving.last_drop});
+         if (s != receiving.start_seg)
+@@ -1183,7 +1200,13 @@
            $display("trace out cycle %0d packet %0d: segment %0d, latency %0d", cycle, receiving.id, s, latency);
          if (latency > max_latency)
            max_latency = latency;
@@ -716,16 +799,43 @@
            if (latency > max_own_latency)
              max_own_latency = latency;
            if (latency_checked && latency > LATENCY_LIMIT)
-@@ -1246,6 +1253,8 @@
+@@ -1212,6 +1235,9 @@
+       end
+       receive_offset += count;
+       if (tx_out_eop[s]) begin
++        if (!held_off_in_packet && idle_in_packet > idle_allowed)
++          fail($sformatf("Tx out: packet %0d left with %0d idle cycles between its beats, limit %0d", receiving.id,
++                         idle_in_packet, idle_allowed));
+         packets_out++;
+         if (receiving.data.size() == MAX_PACKET_BYTES)
+           largest_out++;
+@@ -1246,6 +1272,17 @@
                                               : $sformatf("packet %0d of %0d bytes", expected[0].id,
                                                           expected[0].data.size())));
        end
++
++      // Idle and held-off cycles inside a packet
++      if (receiving != null && !(tx_out_valid && tx_out_ready)) begin
++        if (!tx_out_ready)
++          held_off_in_packet = 1'b1;
++        else
++          idle_in_packet++;
++      end
++
 +      if (!tx_out_ready)
 +        last_ready_low = cycle;
        held = tx_out_valid && !tx_out_ready;
        held_open = (receiving != null);
        held_data = tx_out_data;
-@@ -1622,6 +1631,80 @@
+@@ -1255,6 +1292,7 @@
+     end else begin
+       held = 1'b0;
+     end
++    ready_high_edges = (tx_out_ready === 1'b1) ? ready_high_edges + 1 : 0;
+   end
+ 
+   // The block takes a beat in every cycle while Tx out is never held off,
+@@ -1622,6 +1660,159 @@
        behind_drop_seen[behind_end % 2][start][ahead_end - drop_end] = 1'b1;
    endtask
  
@@ -735,13 +845,56 @@
 +  // packet from the segment after the last drop ends. tx_out_ready rises
 +  // early edges before the edge that takes the short packet's last beat, so
 +  // the short packet must leave within the rule.
-+  bit drop_run_seen [2][4][3];
++  //
++  // With later_drops, a one-beat packet and a second run of later_drops
++  // drops come before the 58-byte packet. The one-beat packet opens a beat
++  // of its own (MIDDLE_NEW_BEAT), ends the first run's last beat
++  // (MIDDLE_IN_DROP), or opens the beat in which the second run starts
++  // (MIDDLE_SHARED). MIDDLE_SHARED also starts the packet ahead at segment
++  // 1 to 7, by y_bytes, so that the first run starts in its last beat, and
++  // leaves the 58-byte packet right behind the last drop. Otherwise the
++  // 58-byte packet opens a beat of its own. MIDDLE_TWO_BEATS puts a
++  // two-beat packet between the runs instead, each run and packet in beats
++  // of its own, so that a read of the row after the second run must wait
++  // until the packet's second beat is staged.
++  localparam int MIDDLE_NEW_BEAT = 0;
++  localparam int MIDDLE_IN_DROP = 1;
++  localparam int MIDDLE_SHARED = 2;
++  localparam int MIDDLE_TWO_BEATS = 3;
 +
-+  task automatic send_drop_run(int y_bytes, int drops, int early, int phase);
++  bit drop_run_seen [2][4][3];
++  bit drop_pair_seen [2][3][3][4][4];
++
++  // Places p at the next free segment of a case, or at the start of the
++  // next beat with new_beat, and returns the beat it starts in. Segments
++  // count from segment 0 of the case's first beat.
++  function automatic int place_next(tb_packet p, ref int segments, input bit new_beat);
++    if (new_beat)
++      segments = (segments + 7) / 8 * 8;
++    p.start_at = segments % 8;
++    p.new_beat = new_beat;
++    place_next = segments / 8;
++    segments += (p.data.size() + 7) / 8;
++  endfunction
++
++  function automatic tb_packet drop_of_run();
++    tb_packet p;
++    p = packet_of_size(9217);
++    p.expect_drop = 1'b1;
++    return p;
++  endfunction
++
++  task automatic send_drop_run(int y_bytes, int drops, int early, int phase, int later_drops, int middle);
 +    tb_packet ahead;
 +    tb_packet run [$];
-+    tb_packet p;
++    tb_packet later_run [$];
++    tb_packet between;
++    tb_packet last_drop;
 +    tb_packet behind;
++    int       shift;
++    int       segments;
++    int       last_drop_beat;
++    int       behind_beat;
 +    int       beats;
 +    int       remaining;
 +
@@ -752,35 +905,58 @@
 +    tx_release_at(0.4);
 +    ready_mode = READY_LOW;
 +
++    // Built first, so that their configuration packets go ahead of them
++    shift = (middle == MIDDLE_SHARED) ? 1 + (y_bytes / 64) % 7 : 0;
 +    ahead = packet_of_size(y_bytes);
-+    ahead.start_at = 0;
-+    ahead.new_beat = 1'b1;
-+    for (int i = 0; i < drops; i++) begin
-+      p = packet_of_size(9217);
-+      p.start_at = i;
-+      p.new_beat = (i == 0);
-+      p.expect_drop = 1'b1;
-+      run.push_back(p);
++    for (int i = 0; i < drops; i++)
++      run.push_back(drop_of_run());
++    if (later_drops > 0) begin
++      case (middle)
++        MIDDLE_IN_DROP: between = packet_of_size(8 * (8 - drops) - 6);
++        MIDDLE_SHARED:  between = packet_of_size(8 * (8 - shift) - 6);
++        MIDDLE_TWO_BEATS: between = packet_of_size(122);
++        default:        between = packet_of_size(58);
++      endcase
++      for (int i = 0; i < later_drops; i++)
++        later_run.push_back(drop_of_run());
 +    end
 +    behind = packet_of_size(58);
-+    behind.start_at = drops;
 +
-+    // Beats from the packet ahead to the short packet's last one
-+    beats = y_bytes / 64 + 145 * drops - (drops - 1) + (8 * drops + 58 + 63) / 64 - 1;
++    // Layout from the packet ahead to the short packet's last beat
++    ahead.start_at = shift;
++    ahead.new_beat = 1'b1;
++    segments = shift + (y_bytes + 7) / 8;
++    foreach (run[i])
++      last_drop_beat = place_next(run[i], segments, i == 0 && shift == 0);
++    if (later_drops > 0) begin
++      void'(place_next(between, segments, middle != MIDDLE_IN_DROP));
++      foreach (later_run[i])
++        last_drop_beat = place_next(later_run[i], segments,
++                                    i == 0 && (middle == MIDDLE_NEW_BEAT || middle == MIDDLE_TWO_BEATS));
++    end
++    behind_beat = place_next(behind, segments, later_drops > 0 && middle != MIDDLE_SHARED);
++    last_drop = (later_drops > 0) ? later_run[later_drops - 1] : run[drops - 1];
++    beats = (segments + 7) / 8;
++
 +    ahead.idle_before = 4;
 +    ahead.parity = (phase + beats + 1) % 2;
 +    send(ahead);
 +    foreach (run[i])
 +      send(run[i]);
++    if (later_drops > 0) begin
++      send(between);
++      foreach (later_run[i])
++        send(later_run[i]);
++    end
 +    send(behind);
 +
 +    forever begin
 +      @(negedge tx_clk);
 +      if (behind.beats_in == 0)
-+        remaining = 145 - run[drops - 1].beats_in + (8 * drops + 58 + 63) / 64 - 1;
++        remaining = beats - last_drop_beat - last_drop.beats_in;
 +      else
-+        remaining = (8 * drops + 58 + 63) / 64 - behind.beats_in;
-+      if (run[drops - 1].beats_in > 0 && remaining <= early + 1)
++        remaining = beats - behind_beat - behind.beats_in;
++      if (last_drop.beats_in > 0 && remaining <= early + 1)
 +        break;
 +    end
 +    ready_mode = READY_HIGH;
@@ -788,25 +964,38 @@
 +    while (behind.beats_in == 0 || in_flight.exists(behind.id))
 +      @(negedge tx_clk);
 +    if (trace)
-+      $display("trace drop run: packet %0d behind %0d drops, %0d bytes ahead, ready %0d edges early, write phase %0d",
-+               behind.id, drops, y_bytes, early, (cycle - 1) % 2);
-+    drop_run_seen[(cycle - 1) % 2][drops][early] = 1'b1;
++      $display("trace drop run: packet %0d behind %0d and %0d drops, middle %0d, %0d bytes ahead, ready %0d edges early, write phase %0d",
++               behind.id, drops, later_drops, middle, y_bytes, early, (cycle - 1) % 2);
++    if (later_drops == 0)
++      drop_run_seen[(cycle - 1) % 2][drops][early] = 1'b1;
++    else
++      drop_pair_seen[(cycle - 1) % 2][drops][later_drops][middle][early] = 1'b1;
 +    drain();
 +  endtask
 +
-+  function automatic void check_drop_runs(int first_drops);
++  function automatic void check_drop_runs(int first_drops, bit pairs);
 +    for (int phase = 0; phase < 2; phase++)
 +      for (int drops = first_drops; drops <= 3; drops++)
 +        for (int early = 0; early <= 2; early++)
 +          if (!drop_run_seen[phase][drops][early])
 +            fail($sformatf("bench: no packet behind %0d drops in write phase %0d with tx_out_ready rising %0d edges early",
 +                           drops, phase, early));
++    if (!pairs)
++      return;
++    for (int phase = 0; phase < 2; phase++)
++      for (int drops = 1; drops <= 2; drops++)
++        for (int later_drops = 1; later_drops <= 3 - drops; later_drops++)
++          for (int middle = MIDDLE_NEW_BEAT; middle <= MIDDLE_TWO_BEATS; middle++)
++            for (int early = 0; early <= 3; early++)
++              if (!drop_pair_seen[phase][drops][later_drops][middle][early])
++                fail($sformatf("bench: no packet behind %0d and %0d drops with a packet between them (placement %0d) in write phase %0d with tx_out_ready rising %0d edges early",
++                               drops, later_drops, middle, phase, early));
 +  endfunction
 +
    // The figure is the largest latency of packets that did not wait behind
    // the packet before them
    task automatic test_latency();
-@@ -1720,6 +1803,13 @@
+@@ -1720,6 +1911,13 @@
        send_behind_drop(3, phase, 145, 2, 1'b1);
      end
  
@@ -814,13 +1003,13 @@
 +    for (int phase = 0; phase < 2; phase++)
 +      for (int drops = 2; drops <= 3; drops++)
 +        for (int early = 0; early <= 2; early++)
-+          send_drop_run(64 + 960 * ((phase + drops + early) % 2), drops, early, phase);
-+    check_drop_runs(2);
++          send_drop_run(64 + 960 * ((phase + drops + early) % 2), drops, early, phase, 0, MIDDLE_NEW_BEAT);
++    check_drop_runs(2, 1'b0);
 +
      // Every offset seen
      for (int phase = 0; phase < 2; phase++) begin
        for (int offset = 0; offset <= 9; offset++) begin
-@@ -2428,10 +2518,8 @@
+@@ -2428,10 +2626,8 @@
  
    // A drop behind a long packet and four or eight short ones: a 9,216-byte
    // packet, 8-byte packets packed behind it, a 9,217-byte drop and a 17-byte
@@ -833,12 +1022,13 @@
    task automatic test_drop_behind_short();
      tb_packet all [$];
      tb_packet p;
-@@ -2476,6 +2564,22 @@
+@@ -2476,6 +2672,33 @@
      finish();
    endtask
  
 +  // Runs of one, two and three drops queued while Tx out is held off, behind
-+  // every packet length from 64 to 1,024 bytes in steps of 64
++  // every packet length from 64 to 1,024 bytes in steps of 64, then two runs
++  // with a packet of one or two beats between them
 +  task automatic test_drop_runs();
 +    latency_checked = 1'b1;
 +    start_up();
@@ -847,8 +1037,18 @@
 +      for (int drops = 1; drops <= 3; drops++)
 +        for (int early = 0; early <= 2; early++)
 +          for (int y_bytes = 64; y_bytes <= 1024; y_bytes += 64)
-+            send_drop_run(y_bytes, drops, early, phase);
-+    check_drop_runs(1);
++            send_drop_run(y_bytes, drops, early, phase, 0, MIDDLE_NEW_BEAT);
++
++    // A short packet between two runs, at most three drops in all so
++    // that they fit the buffer
++    for (int phase = 0; phase < 2; phase++)
++      for (int drops = 1; drops <= 2; drops++)
++        for (int later_drops = 1; later_drops <= 3 - drops; later_drops++)
++          for (int middle = MIDDLE_NEW_BEAT; middle <= MIDDLE_TWO_BEATS; middle++)
++            for (int early = 0; early <= 3; early++)
++              for (int y_bytes = 64; y_bytes <= 1024; y_bytes += 64)
++                send_drop_run(y_bytes, drops, early, phase, later_drops, middle);
++    check_drop_runs(1, 1'b1);
 +    $display("FIGURE latency_cycles %0d", max_own_latency);
 +    finish();
 +  endtask
@@ -856,7 +1056,7 @@
    task automatic test_largest_packet();
      tb_packet p;
      int       sizes [$];
-@@ -2708,6 +2812,7 @@
+@@ -2708,6 +2931,7 @@
        "largest_backpressure": seed = 1212;
        "largest_tx_reset": seed = 1313;
        "drop_behind_short": seed = 1414;
@@ -864,16 +1064,16 @@
        default:        fail($sformatf("no test named %s", test_name));
      endcase
      void'($value$plusargs("seed=%d", seed));
-@@ -2718,7 +2823,7 @@
+@@ -2718,7 +2942,7 @@
        fail("the model fails its known answers");
  
      model = new;
 -    watchdog_ns = (test_name == "latency") ? 100000.0 : 60000.0;
-+    watchdog_ns = (test_name == "drop_runs") ? 250000.0 : (test_name == "latency") ? 100000.0 : 60000.0;
++    watchdog_ns = (test_name == "drop_runs") ? 1000000.0 : (test_name == "latency") ? 100000.0 : 60000.0;
      setup_done = 1'b1;
  
      fork
-@@ -2748,6 +2853,7 @@
+@@ -2748,6 +2972,7 @@
        "largest_backpressure": test_largest_backpressure();
        "largest_tx_reset": test_largest_tx_reset();
        "drop_behind_short": test_drop_behind_short();
