@@ -90,6 +90,18 @@ set port_buffer BUFx4_ASAP7_75t_R
 set reset_path_edits 0
 set reset_setup_margin 20
 
+# Reset pins whose port buffer repair may size and move. Before the tree the
+# reset bounds count from a pin with no latency ahead of it, so placement
+# sees the path from rx_rst_n to the sideband exits about 200 ps short.
+set free_reset_buffers {}
+
+# Port budgets taken again on the global routes, for the reports, the check
+# before detailed routing and the repairs after it. The budgets count from a
+# register near the tree's mean arrival, and read before any wires the
+# choice can land on a register 40 ps late. Left off, a level rebuilds as
+# released.
+set route_budgets_on_wires 0
+
 # Spare cells, created after the scan stitch on a lattice of the given pitch
 # in um. An empty group makes none.
 set spare_group {}

@@ -103,6 +103,14 @@ if {$reset_path_edits} {
   copy_tx_reset_mux place
   reset_port_buffers_slvt place
 }
+foreach port $free_reset_buffers {
+  set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  if {![string match "port_buffer*" [$buffer getName]]} {
+    error "$port drives [$buffer getName], not its port buffer"
+  }
+  $buffer setDoNotTouch 0
+  puts "place: [$buffer getName] on $port left to repair"
+}
 
 if {[llength $relay_nets] > 0} {
   set_dont_touch $relay_nets

@@ -37,6 +37,9 @@ global_route -end_incremental -congestion_report_file $reports/5_global_congesti
 
 write_db $results/5_1_global.odb
 
+if {$route_budgets_on_wires} {
+  read_modes
+}
 estimate_parasitics -global_routing
 set stage 5_global
 source $flow_dir/report.tcl
