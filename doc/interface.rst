@@ -474,7 +474,7 @@ packet taken right after a 150-beat one leaves about 150 cycles later, while
 the same packet taken on its own leaves within 11.
 
 Revisions A, B, A1, B1 and C and the compact derivative miss this rule
-behind dropped oversize packets, in three cases:
+behind dropped oversize packets, in four cases:
 
 * A packet that follows a dropped packet when the packets ahead finish
   leaving as the drop's record arrives, about nine cycles after its last
@@ -486,10 +486,14 @@ behind dropped oversize packets, in three cases:
   while ``tx_out_ready`` is low, the packet behind them can leave one or
   more cycles past the rule, since each drop is skipped in a cycle of its
   own.
+* When a one-beat packet lies between two runs of dropped packets queued
+  while ``tx_out_ready`` is low, the packet behind the second run can leave
+  one cycle past the rule.
 
 Revision C1 meets the rule in these cases. It skips a run of dropped
 packets in one cycle and reads the first row of the packet after the run
-ahead of time, wherever the run lies in the queue.
+ahead of time, wherever the run lies in the queue, and a skip that lands
+just ahead of the next run reads the first row behind that run.
 
 The block takes one beat per cycle without a break for as long as
 ``tx_out_ready`` stays high, for any mix of packets of 42 bytes or more

@@ -170,7 +170,7 @@ are ever in use, and with Tx out free neither bound is reached by packets of
 42 bytes or more.
 
 A packet is cut when its segment count reaches 1,200, which is exactly more
-than 9,600 bytes. From that beat on ``slice_drop`` is set, beats that hold
+than 9,600 bytes (1,152 segments and 9,216 bytes in A1, B1, C and C1). From that beat on ``slice_drop`` is set, beats that hold
 only this packet are not stored, and ``slice_base`` stops one beat later, so
 it never wraps. Only slice 0 can be cut, since a packet in slice 1 has one
 beat so far.
@@ -227,13 +227,18 @@ records are never queued for the read side: the store counts them as they
 arrive and passes over them. When the beat two ahead falls in the oldest
 run behind the head, wherever it lies in the queue, the read goes to the
 first row of the packet after the run instead, because the skip takes the
-cycle in which the run's beats would have gone. The run's first beat is
-still sent when its start is shared. Both candidate rows, one beat ahead
+cycle in which the run's beats would have gone. When a skip lands on a
+beat that is staged already and the next run starts on the beat after it,
+the skip reads the first row of the packet after that run, since the next
+read slot may be a write slot and come too late. It never does so for a gap
+of two beats, because that read would replace the row that still holds the
+second one. The run's first beat is still sent when its start is shared. Both candidate rows, one beat ahead
 and two, are formed from registers before the late choice between them. For
 example, a 58-byte packet queued behind a short packet and two or three
 dropped 9,217-byte packets while Tx out is held off leaves within the rule
-once Tx out is free (``drop_runs``). Revisions A to C skip one dropped packet a cycle, and only once its
-record has come.
+once Tx out is free, and so does one behind two runs with a short packet
+between them (``drop_runs``). Revisions A to C skip one dropped packet a
+cycle, and only once its record has come.
 Each bank of the store keeps a two-entry queue in
 front of the read side, filled straight from S5 when the bank has caught up
 and from the register files when it lags, so up to two records a cycle can
@@ -331,8 +336,11 @@ rule behind dropped packets in three cases: when the packets ahead finish
 leaving as the drop's record arrives (12 cycles), when short packets put the
 drop fourth or later counted from the head (12 cycles), and when two or
 three drops queue back to back while Tx out is held off (the first miss of
-``drop_runs`` in ``make c1-directed-before`` took 13 cycles). Revision C1's read side meets the rule in all three (section
-Backend).
+``drop_runs`` in ``make c1-directed-before`` took 13 cycles). A fourth case,
+a one-beat packet between two runs of drops queued while Tx out is held
+off, leaves the packet behind the second run one cycle late, and was seen
+on revision C's sources with the first fix in scratch cases only. Revision C1's
+read side meets the rule in all four (section Backend).
 
 Memories
 --------
@@ -1601,6 +1609,15 @@ longer queues the records of dropped packets. Only ``cso_revc1`` takes
 them. Its [frozen] table keeps revision C's pins, pin order and outline, so
 the chip's floorplan takes it in revision C's place.
 
+Three layout settings differ from revision C's. The fixed netlist has
+``rx_rst_n`` drive the Rx reset mux, 190 um east, through a port buffer of
+its own, which repair may size. The port budgets are read again on the
+global routes, after their repair, because read before any wires they count
+from a register whose clock can come 40 ps later than the tree's mean. And
+detailed routing starts within 25 ps of timing rather than 20, since the Tx
+reset path to ``tx_out_valid`` read -21.5 ps at global route and +16.9 ps
+routed (runs record "Packets between drop runs").
+
 Checks
 ~~~~~~
 
@@ -1608,11 +1625,15 @@ The sign-off bench's latency test holds the directed cases behind one drop
 and behind two and three drops queued while Tx out is held off. ``make
 c1-directed`` runs ``drop_runs`` (one to three drops behind every packet
 length from 64 to 1,024 bytes, with ``tx_out_ready`` rising at the short
-packet's last beat or one or two edges earlier, in both write phases) and
+packet's last beat or one or two edges earlier, in both write phases, then
+two runs with a packet of one or two beats between them, placed four ways,
+with ``tx_out_ready`` rising up to three edges early) and
 ``drop_behind_short`` in both simulators, and ``make c1-directed-before``
 must see both fail on the latency rule on the sources without the drop
 queue. ``make c1-seeds`` runs the functional ECO's three tests and the
 latency test at seeds 1 to 60 in both simulators, on the fixed sources or,
 with ``C1_SEED_SOURCES=revc``, on revision C's. The bench counts a packet
 against the rule only when ``tx_out_ready`` was high at every edge from the
-one that took its last beat in.
+one that took its last beat in. Every test of revision C1's bench also
+checks the idle cycles inside each packet on Tx out against the interface's
+section Tx out.
