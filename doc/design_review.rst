@@ -707,6 +707,80 @@ read again, and the read still waits for a read slot.
      - The latency test's cases give exactly 11 cycles on the fixed
        sources (c1-seeds-1, ``bench_latency_cycles`` 11 in signoff-c1-4)
 
+Revision C1, drop queue
+-----------------------
+
+Revision C1 is now laid out afresh, so rows C1-3 to C1-6 and C1-8 concern
+the earlier metal change of commit 2285219 and no longer apply. The drop
+queue and the read side's skip over runs (the plan's section Backend) were
+read cycle by cycle against the interface's latency and Tx out rules, with
+scratch cases in the simulator for each point below. The reading covered
+runs of one to three drops, a run that starts in a shared beat,
+configuration packets between drops, the buffer's wrap, a push in the cycle
+of a skip, the drop count on arrival, records passed over in either bank and
+a Tx reset with two or three entries held. The queue never overflowed and
+never held more than three entries, because a cut packet stores at least
+144 beats and the read pointer never passes the oldest entry's start. The
+checksum units, the egress, the netlists and most of the bench were not
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DQ-1
+     - serious
+     - A one-beat packet between two runs of drops, queued while Tx out is
+       held off. The skip over the first run reads the row it lands on
+       again, and the packet behind the second run leaves one cycle past
+       the rule (38 of 128 cases, between-review-1).
+     - A skip that lands on a staged beat with the next run starting on the
+       following beat reads the first row behind that run.
+     - ``drop_runs`` fails on the sources before the fix (between-bench-2)
+       and passes with it (between-directed-1, signoff-c1-7's bench)
+   * - DQ-2
+     - serious
+     - The first trial of that fix also took the read when the next run
+       started two beats on, which replaced the row still holding a
+       two-beat packet's second beat and left idle cycles inside it.
+     - The read is taken only when the next run starts on the following
+       beat.
+     - The two-beat placement of ``drop_runs`` fails the trial on the
+       idle-cycle check (between-bench-2)
+   * - DQ-3
+     - minor
+     - No directed case started a run in a shared beat or put a packet
+       between two drops.
+     - ``drop_runs`` sweeps four placements of a packet between two runs,
+       one of them starting the first run in a shared beat.
+     - ``check_drop_runs`` fails a placement, phase or ready step that was
+       not reached
+   * - DQ-4
+     - minor
+     - The bench did not check the Tx out rule on idle cycles inside a
+       packet, so a read side that reads one beat ahead passed four tests.
+     - Every test checks it at each packet's last beat.
+     - A one-line fault fails 13 of 15 tests on it (between-bench-1)
+   * - DQ-5
+     - minor
+     - ``make c1-directed-before`` binds the drop queue's RTL check to
+       signals that the sources without the queue lack, which the
+       simulator takes as undriven nets.
+     - Kept, since that run is judged on the latency rule alone.
+     - None
+   * - DQ-6
+     - minor
+     - Three mutants of the store's control survive the bench (two in the
+       drop queue's shift and next start, one in the flag of an absent
+       record, signoff-c1-6).
+     - Not yet made.
+     - None
+
 Findings of the release 1.2 review
 ----------------------------------
 

@@ -177,3 +177,8 @@ Not done
   c1-seeds`` on these sources have not run.
 * The second and third cases were not run on the RTL of A, B and the
   derivative.
+
+This layout was later signed off with our own checks and seed runs
+(signoff-c1-6, c1-seeds-3), and was then replaced by the layout of the
+sources that also meet the fourth case (runs record "Packets between drop
+runs").

@@ -8,7 +8,8 @@ Record column names the title of the record in this folder.
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them with ``--record``
 (release-1 for revisions A and B, signoff-compact-1 for the derivative,
-release-6 for revisions A1 and B1, signoff-revc-3 for revision C), for
+release-6 for revisions A1 and B1, signoff-revc-3 for revision C,
+signoff-c1-7 for revision C1), for
 its record check to compare later
 runs with. Revision B's
 rows (eco-r1 to eco-1, signoff-revb-1) count slack under revision B's
@@ -817,3 +818,123 @@ budgets, which include the reset paths to the Tx out handshake.
      - 0 router violations
      - 10734.3
      - Drop runs
+   * - signoff-c1-6
+     - 6fca407
+     - sign-off of drop-layout-2 (``-j 4``, 3 h 21 min): SIGNOFF PASS cso_revc1, 29 passed; own checks beside it (own-c1-6) pass
+     - +27.1 (sign-off)
+     - 0.0
+     - +13.2 (sign-off)
+     - n/a
+     - 0 (74 of 368 windows)
+     - 10734
+     - Packets between drop runs
+   * - c1-seeds-3, c1-rebuild-1
+     - 6fca407
+     - make c1-seeds: 240 of 240 runs pass in each simulator; drop-layout-2 rebuilt in a clean clone with the same digests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Packets between drop runs
+   * - between-review-1
+     - 6fca407 sources in a scratch bench
+     - scratch cases in the simulator: 38 of 128 miss with a one-beat packet between two runs, 92 of 2,000 random cases; revision C's sources with the first fix miss the same 38
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Packets between drop runs
+   * - between-bench-1, -2, between-fix-1
+     - 12cb0ff's bench and sources, scratch copies
+     - new ``drop_runs`` fails on the sources before the fix (packet 2445, 13 cycles) and on the first trial fix (idle cycles), and passes with the fix; 15 tests and 240 seed runs pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Packets between drop runs
+   * - between-synth-1
+     - 12cb0ff
+     - synthesis of revision C1's fixed sources: 60,049 cells, 11,103 registers
+     - +3 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,647.8 (with macros)
+     - Packets between drop runs
+   * - between-layout-1
+     - 12cb0ff's sources, 6fca407's flow
+     - stopped at global route: Rx reset path to ``rx_out_sideband``
+     - -75.3 (Rx), +6.2 (Tx)
+     - -3474.8
+     - +16.0
+     - n/a
+     - n/a
+     - 10721.8 at global route
+     - Packets between drop runs
+   * - between-layout-2, -3, -4
+     - 12cb0ff, working states of 9507324's flow
+     - stopped at global route: ``rx_rst_n``'s port buffer left to repair; budgets read before (-3) or after (-4) the repair on the global routes
+     - -33.9, -64.5, -21.5
+     - n/a
+     - +16.0, +16.0, +10.6
+     - n/a
+     - n/a
+     - n/a
+     - Packets between drop runs
+   * - between-layout-5
+     - 9507324
+     - revision C1 afresh: routed with decap, hold repaired on extracted wires, GDS; 64,995 placed and 75,726 routed cells
+     - +16.9 (-21.5 at global route)
+     - 0.0
+     - +15.9
+     - 116% at the tightest spot
+     - 0 router violations
+     - 10760.8
+     - Packets between drop runs
+   * - between-directed-1
+     - 9507324
+     - make c1-directed: drop_runs and drop_behind_short pass in the simulator, latency 11
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Packets between drop runs
+   * - between-before-1
+     - 9507324
+     - make c1-directed-before with the new bench: both directed runs fail on the latency rule (13 and 12 cycles)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Packets between drop runs
+   * - signoff-c1-7, lock-c1-7
+     - 9507324
+     - sign-off of between-layout-5 (``-j 12``): SIGNOFF PASS cso_revc1, 28 passed, the lock judged apart (3 of 3); own checks pass
+     - +17.5 (sign-off)
+     - 0.0
+     - +13.0 (sign-off)
+     - n/a
+     - 0 (74 of 368 windows)
+     - 10761
+     - Packets between drop runs
+   * - handoff-8, ci-35
+     - 9507324, 1b3a4eb
+     - revision C1's hand-off views built and read back (largest gap 0.83 ps); CI in a clean clone passed in 16 min 33 s beside other runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Packets between drop runs

@@ -105,16 +105,16 @@ cso_revc1,bench_latency_cycles,11
 cso_revc1,bench_steady_end_ns,4145.6
 cso_revc1,bench_steady_start_ns,291.2
 cso_revc1,bench_throughput_gbps,544.1
-cso_revc1,cell_area_um2,10726.6
+cso_revc1,cell_area_um2,10760.8
 cso_revc1,core_area_um2,33271.1
 cso_revc1,die_area_um2,34079.9
-cso_revc1,excepted_endpoints,1044
+cso_revc1,excepted_endpoints,988
 cso_revc1,exceptions,8
-cso_revc1,hold_slack_ns,0.012159
+cso_revc1,hold_slack_ns,0.013018
 cso_revc1,max_delays_ns,1.941
 cso_revc1,period_ns,0.941
-cso_revc1,power_mw,114.899
-cso_revc1,setup_slack_ns,0.015159
-cso_revc1,synth_cells,59265
-cso_revc1,timed_endpoints,49485
-cso_revc1,wire_length_um,690403
+cso_revc1,power_mw,115.267
+cso_revc1,setup_slack_ns,0.01752
+cso_revc1,synth_cells,60037
+cso_revc1,timed_endpoints,49738
+cso_revc1,wire_length_um,690234
