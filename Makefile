@@ -533,7 +533,11 @@ else
 LEVEL_CHECKS := floorplan-check-routed eco-changes frozen-except
 endif
 
+# Revision C1's [frozen] table compares it with revision C's routed layout
+FROZEN_START := $(if $(filter $(REVC1),$(LEVEL)),$(MAKE) --no-print-directory LEVEL=$(REVC) gds,:)
+
 signoff-level: $(FINAL_DEF) $(FINAL_GDS)
+	$(FROZEN_START)
 	status=0; \
 	$(SIGNOFF_RUN) --record || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT_DEF=$(FINAL_DEF) FOURSTATE_GATES="1_synth 6_final" || status=1; \
