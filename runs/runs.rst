@@ -938,3 +938,23 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Packets between drop runs
+   * - c1-rebuild-2, revc-rebuild-1
+     - 1b3a4eb
+     - revision C1 and revision C rebuilt to GDS in a fresh build folder: C1 equals between-layout-5's three digests and C equals release 1.3's
+     - +16.9 (C1, flow)
+     - n/a
+     - +15.9 (C1, flow)
+     - n/a
+     - n/a
+     - n/a
+     - Packets between drop runs
+   * - c1-seeds-4, ci-36
+     - 1b3a4eb, 7cb4bb9
+     - make c1-seeds on revision C1's final sources: 240 of 240 runs pass in each simulator; CI in a clean clone passed in 19 min 2 s beside other runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Packets between drop runs
