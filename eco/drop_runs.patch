@@ -835,7 +835,7 @@
    end
  
    // The block takes a beat in every cycle while Tx out is never held off,
-@@ -1622,6 +1660,159 @@
+@@ -1622,6 +1660,175 @@
        behind_drop_seen[behind_end % 2][start][ahead_end - drop_end] = 1'b1;
    endtask
  
@@ -857,6 +857,11 @@
 +  // two-beat packet between the runs instead, each run and packet in beats
 +  // of its own, so that a read of the row after the second run must wait
 +  // until the packet's second beat is staged.
++  //
++  // With two_behind, a second 58-byte packet goes between the last drop and
++  // the 58-byte packet, and each opens a beat of its own. The drop's queue
++  // entry must then take its resume from the first start after the drop and
++  // keep it, with its own sequence number, while the later beats come in.
 +  localparam int MIDDLE_NEW_BEAT = 0;
 +  localparam int MIDDLE_IN_DROP = 1;
 +  localparam int MIDDLE_SHARED = 2;
@@ -884,16 +889,19 @@
 +    return p;
 +  endfunction
 +
-+  task automatic send_drop_run(int y_bytes, int drops, int early, int phase, int later_drops, int middle);
++  task automatic send_drop_run(int y_bytes, int drops, int early, int phase, int later_drops, int middle,
++                               bit two_behind);
 +    tb_packet ahead;
 +    tb_packet run [$];
 +    tb_packet later_run [$];
 +    tb_packet between;
 +    tb_packet last_drop;
++    tb_packet first_behind;
 +    tb_packet behind;
 +    int       shift;
 +    int       segments;
 +    int       last_drop_beat;
++    int       first_behind_beat;
 +    int       behind_beat;
 +    int       beats;
 +    int       remaining;
@@ -920,6 +928,8 @@
 +      for (int i = 0; i < later_drops; i++)
 +        later_run.push_back(drop_of_run());
 +    end
++    if (two_behind)
++      first_behind = packet_of_size(58);
 +    behind = packet_of_size(58);
 +
 +    // Layout from the packet ahead to the short packet's last beat
@@ -934,7 +944,9 @@
 +        last_drop_beat = place_next(later_run[i], segments,
 +                                    i == 0 && (middle == MIDDLE_NEW_BEAT || middle == MIDDLE_TWO_BEATS));
 +    end
-+    behind_beat = place_next(behind, segments, later_drops > 0 && middle != MIDDLE_SHARED);
++    if (two_behind)
++      first_behind_beat = place_next(first_behind, segments, 1'b1);
++    behind_beat = place_next(behind, segments, two_behind || (later_drops > 0 && middle != MIDDLE_SHARED));
 +    last_drop = (later_drops > 0) ? later_run[later_drops - 1] : run[drops - 1];
 +    beats = (segments + 7) / 8;
 +
@@ -948,14 +960,18 @@
 +      foreach (later_run[i])
 +        send(later_run[i]);
 +    end
++    if (two_behind)
++      send(first_behind);
 +    send(behind);
 +
 +    forever begin
 +      @(negedge tx_clk);
-+      if (behind.beats_in == 0)
-+        remaining = beats - last_drop_beat - last_drop.beats_in;
-+      else
++      if (behind.beats_in > 0)
 +        remaining = beats - behind_beat - behind.beats_in;
++      else if (two_behind && first_behind.beats_in > 0)
++        remaining = beats - first_behind_beat - first_behind.beats_in;
++      else
++        remaining = beats - last_drop_beat - last_drop.beats_in;
 +      if (last_drop.beats_in > 0 && remaining <= early + 1)
 +        break;
 +    end
@@ -995,7 +1011,7 @@
    // The figure is the largest latency of packets that did not wait behind
    // the packet before them
    task automatic test_latency();
-@@ -1720,6 +1911,13 @@
+@@ -1720,6 +1927,17 @@
        send_behind_drop(3, phase, 145, 2, 1'b1);
      end
  
@@ -1003,13 +1019,17 @@
 +    for (int phase = 0; phase < 2; phase++)
 +      for (int drops = 2; drops <= 3; drops++)
 +        for (int early = 0; early <= 2; early++)
-+          send_drop_run(64 + 960 * ((phase + drops + early) % 2), drops, early, phase, 0, MIDDLE_NEW_BEAT);
++          send_drop_run(64 + 960 * ((phase + drops + early) % 2), drops, early, phase, 0, MIDDLE_NEW_BEAT, 1'b0);
 +    check_drop_runs(2, 1'b0);
++
++    // Three drops with two packets behind them in beats of their own
++    for (int phase = 0; phase < 2; phase++)
++      send_drop_run(64 + 960 * phase, 3, 0, phase, 0, MIDDLE_NEW_BEAT, 1'b1);
 +
      // Every offset seen
      for (int phase = 0; phase < 2; phase++) begin
        for (int offset = 0; offset <= 9; offset++) begin
-@@ -2428,10 +2626,8 @@
+@@ -2428,10 +2646,8 @@
  
    // A drop behind a long packet and four or eight short ones: a 9,216-byte
    // packet, 8-byte packets packed behind it, a 9,217-byte drop and a 17-byte
@@ -1022,7 +1042,7 @@
    task automatic test_drop_behind_short();
      tb_packet all [$];
      tb_packet p;
-@@ -2476,6 +2672,33 @@
+@@ -2476,6 +2692,33 @@
      finish();
    endtask
  
@@ -1037,7 +1057,7 @@
 +      for (int drops = 1; drops <= 3; drops++)
 +        for (int early = 0; early <= 2; early++)
 +          for (int y_bytes = 64; y_bytes <= 1024; y_bytes += 64)
-+            send_drop_run(y_bytes, drops, early, phase, 0, MIDDLE_NEW_BEAT);
++            send_drop_run(y_bytes, drops, early, phase, 0, MIDDLE_NEW_BEAT, 1'b0);
 +
 +    // A short packet between two runs, at most three drops in all so
 +    // that they fit the buffer
@@ -1047,7 +1067,7 @@
 +          for (int middle = MIDDLE_NEW_BEAT; middle <= MIDDLE_TWO_BEATS; middle++)
 +            for (int early = 0; early <= 3; early++)
 +              for (int y_bytes = 64; y_bytes <= 1024; y_bytes += 64)
-+                send_drop_run(y_bytes, drops, early, phase, later_drops, middle);
++                send_drop_run(y_bytes, drops, early, phase, later_drops, middle, 1'b0);
 +    check_drop_runs(1, 1'b1);
 +    $display("FIGURE latency_cycles %0d", max_own_latency);
 +    finish();
@@ -1056,7 +1076,7 @@
    task automatic test_largest_packet();
      tb_packet p;
      int       sizes [$];
-@@ -2708,6 +2931,7 @@
+@@ -2708,6 +2951,7 @@
        "largest_backpressure": seed = 1212;
        "largest_tx_reset": seed = 1313;
        "drop_behind_short": seed = 1414;
@@ -1064,7 +1084,7 @@
        default:        fail($sformatf("no test named %s", test_name));
      endcase
      void'($value$plusargs("seed=%d", seed));
-@@ -2718,7 +2942,7 @@
+@@ -2718,7 +2962,7 @@
        fail("the model fails its known answers");
  
      model = new;
@@ -1073,7 +1093,7 @@
      setup_done = 1'b1;
  
      fork
-@@ -2748,6 +2972,7 @@
+@@ -2748,6 +2992,7 @@
        "largest_backpressure": test_largest_backpressure();
        "largest_tx_reset": test_largest_tx_reset();
        "drop_behind_short": test_drop_behind_short();
