@@ -778,8 +778,11 @@ read.
      - Three mutants of the store's control survive the bench (two in the
        drop queue's shift and next start, one in the flag of an absent
        record, signoff-c1-6).
-     - Not yet made.
-     - None
+     - The latency test also queues three drops with two packets behind
+       them, each opening a beat of its own. The flag of an absent record
+       is the released "nothing available" survivor, which no reachable
+       state changes (runs record "Mutants").
+     - Both queue mutants fail the latency test (signoff-c1-9)
 
 Findings of the release 1.2 review
 ----------------------------------

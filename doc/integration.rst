@@ -789,7 +789,7 @@ with the same constraints and floorplan. It needs new masks for every
 layer. ``make LEVEL=cso_revc1 handoff`` builds its views into
 ``build/cso_revc1/handoff/`` with the same file names as revision A's, and
 adds ``spare_cells.txt`` and ``decap_cells.txt``. It gave SIGNOFF PASS in
-run signoff-c1-7, and ``make LEVEL=cso_revc1 handoff-check`` reads its views
+run signoff-c1-9, and ``make LEVEL=cso_revc1 handoff-check`` reads its views
 back (handoff-8, largest gap 0.83 ps).
 
 Its spares stand in the same 39 groups and three Rx pairs as revision C's,
@@ -798,7 +798,7 @@ delays at the register clock pins, from the sign-off run's mean arrival at
 the port registers, are 265.0, 199.5 and 163.3 ps for ``tx_clk`` and
 213.3, 163.3 and 135.6 ps for ``rx_clk`` at SS, TT and FF. Its static drop
 is 1.54% (10.8 mV) on ``VDD`` and 1.92% (13.4 mV) on ``VSS``, and its
-power on the workload at TT 115.3 mW, both estimates (signoff-c1-7). Its
+power on the workload at TT 115.3 mW, both estimates (signoff-c1-9). Its
 DRC deck ran on 74 of the die's 368 windows.
 
 Compact derivative

@@ -5,7 +5,8 @@ A reading of revision C1's drop queue, cycle by cycle and in a scratch
 bench, found one more latency miss behind drops. The packet behind two runs
 of dropped packets with a one-beat packet between them, all queued while Tx
 out is held off, left one cycle past the rule. Revision C1 now fixes it,
-its bench catches it, and its new layout gave SIGNOFF PASS (signoff-c1-7).
+its bench catches it, and its new layout gave SIGNOFF PASS (signoff-c1-7,
+and signoff-c1-9 after two store mutants were caught).
 The layout before the fix was signed off as well (signoff-c1-6).
 
 Cause
@@ -202,6 +203,101 @@ Handoff-8 built its views (``make LEVEL=cso_revc1 handoff handoff-check``)
 and read them back: 6 of 6 abstract checks, 17 timing rows with the largest
 gap 0.83 ps and 8 shift rows with 0.63 ps. CI in a clean clone of 1b3a4eb
 (ci-35) passed in 16 min 33 s beside the sign-off run.
+
+Store mutants
+-------------
+
+The sign-off bench left five mutants alive in signoff-c1-7, and c1-mutants-1
+(``--only mutants`` on the same sources) drew the same five, catching 28 of
+30 and 17 of 20 in control logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 52 30
+
+   * - Mutant
+     - Draw
+     - Place and change
+     - Outcome
+   * - 0
+     - all
+     - ``cso_finalize.sv`` line 145, lane 1's group-table select bit
+       inverted
+     - released survivor (runs record "Mutants")
+   * - 28
+     - all
+     - ``cso_lane_mask.sv`` line 44, bit 0 of slice 1's outer L3 bound stuck
+       at 0
+     - released survivor
+   * - 92
+     - control
+     - ``cso_desc_store.sv`` line 284, ``available == 8'd0`` stuck at 1 in
+       ``record_absent``
+     - released "nothing available" survivor, unreachable
+   * - 94
+     - control
+     - ``cso_desc_store.sv`` line 186, the compare of a later start with
+       ``cut_seq[from] + 1`` inverted, in ``next_known``
+     - caught by the latency test (signoff-c1-9)
+   * - 105
+     - control
+     - ``cso_desc_store.sv`` line 177, the shift condition of queue entry 2
+       stuck at 0, in ``next_seq``
+     - caught by the latency test (signoff-c1-9)
+
+Mutants 94 and 105 both act on the third queue entry holding its place,
+and no test had three drops queued with later beats arriving behind the
+third. With 105 the entry takes the ingress's sequence number in place of
+its own, and with 94 it misses the first start after the drop and takes a
+later one. The latency test now also queues three drops while Tx out is
+held off and sends two 58-byte packets behind them, each opening a beat of
+its own, in both write phases (commit 73e04f6, the bench part of
+``eco/drop_runs.patch`` alone). With either mutant applied to a copy of the
+patched RTL, the old bench passed the latency, ``largest_packet`` and
+``largest_tx_reset`` tests in the simulator, and the new one failed
+(c1-hand-mutants-1):
+
+::
+
+    latency: FAIL Tx out: packet 2386 of 58 bytes never came out, packet 2387 of 58 bytes came out in its place
+
+Mutant 92 is the store's "nothing available" survivor of the released
+design at its new line, and the drop queue keeps it unreachable, because
+``available`` is already 0 one cycle before ``in_flight`` and the queue's
+first entry are both low. The patched RTL and ``design.json`` of revision
+C1 kept their digests, so the netlist and layout did not change. The twelve
+sign-off runs took 8.37 s of CPU in Verilator with the new case.
+Mutfix-directed-1 (``make c1-directed``) passed in both simulators with
+latency 11.
+
+Signoff-c1-9 ran ``make LEVEL=cso_revc1 signoff-level THREADS=12`` in the
+project's folder at 73e04f6, on the layout rebuilt in a fresh build folder
+with between-layout-5's digests (c1-rebuild-2), with revision C's layout
+rebuilt beside it for the frozen table (revc-rebuild-1, release 1.3's
+digests). It took 1 h 45 min, beside the directed runs:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       3 of 3 items passed, 536 s
+    PASS  bench        16 of 16 items passed, 5868 s
+    PASS  coverage     3 of 3 items passed, 5914 s
+    PASS  gatesim      24 of 24 items passed, 6056 s
+    PASS  mutants      2 of 2 items passed, 6231 s
+    PASS  ir           2 of 2 items passed, 6314 s
+    SIGNOFF PASS cso_revc1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures equal signoff-c1-7's but for the control mutants: setup +17.5
+ps, hold +13.0 ps, ``bench_latency_cycles`` 11, 544.1 Gb/s, 115.27 mW,
+port skew 10.4 and 4.6 ps, static drop 1.92% on the worse rail, lines 99.7%
+and branches 98.3%, mutants 93.3% and 95%, with 0, 28 and 92 left. Our own
+checks in the same run passed with the same lines as signoff-c1-7's, and the
+floorplan checks with 44 and 43. An earlier run of the same layout
+(signoff-c1-8, with the bench before the new case) had passed lock, frozen,
+lvs and rtl and was stopped to start signoff-c1-9. A first start of it
+failed the frozen table at once, because revision C's layout was not built
+in the fresh folder, so ``make LEVEL=cso_revc1 signoff-level`` now builds it
+first.
 
 Sign-off of the layout before the fix
 -------------------------------------

@@ -9,7 +9,7 @@ Record column names the title of the record in this folder.
 each level, as the sign-off command wrote them with ``--record``
 (release-1 for revisions A and B, signoff-compact-1 for the derivative,
 release-6 for revisions A1 and B1, signoff-revc-3 for revision C,
-signoff-c1-7 for revision C1), for
+signoff-c1-9 for revision C1), for
 its record check to compare later
 runs with. Revision B's
 rows (eco-r1 to eco-1, signoff-revb-1) count slack under revision B's
@@ -957,4 +957,44 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - n/a
+     - Packets between drop runs
+   * - signoff-c1-8
+     - 7cb4bb9
+     - sign-off of the rebuilt layout in the project's folder: lock, frozen, lvs and rtl passed, stopped for signoff-c1-9 (its first start failed the frozen table with revision C unbuilt)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Packets between drop runs
+   * - c1-mutants-1, c1-hand-mutants-1
+     - 622bc67, 73e04f6's bench
+     - ``--only mutants`` on revision C1: 28 of 30, 17 of 20 in control, survivors 0, 28, 92, 94, 105; the new latency case fails with 94 or 105 applied by hand
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Packets between drop runs
+   * - mutfix-directed-1
+     - 73e04f6
+     - make c1-directed with the new latency case: PASS in both simulators, latency 11
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Packets between drop runs
+   * - signoff-c1-9
+     - 73e04f6
+     - sign-off of the rebuilt between-layout-5 (``-j 12``, 1 h 45 min): SIGNOFF PASS cso_revc1, 29 passed with the lock, mutants 93.3% and 95%; own checks pass
+     - +17.5 (sign-off)
+     - 0.0
+     - +13.0 (sign-off)
+     - n/a
+     - 0 (74 of 368 windows)
+     - 10761
      - Packets between drop runs
