@@ -268,7 +268,8 @@ first entry are both low. The patched RTL and ``design.json`` of revision
 C1 kept their digests, so the netlist and layout did not change. The twelve
 sign-off runs took 8.37 s of CPU in Verilator with the new case.
 Mutfix-directed-1 (``make c1-directed``) passed in both simulators with
-latency 11.
+latency 11, and mutfix-before-1 (``make c1-directed-before``) failed as it
+must, with the same lines as between-before-1.
 
 Signoff-c1-9 ran ``make LEVEL=cso_revc1 signoff-level THREADS=12`` in the
 project's folder at 73e04f6, on the layout rebuilt in a fresh build folder

@@ -978,9 +978,9 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Packets between drop runs
-   * - mutfix-directed-1
+   * - mutfix-directed-1, mutfix-before-1
      - 73e04f6
-     - make c1-directed with the new latency case: PASS in both simulators, latency 11
+     - make c1-directed with the new latency case: PASS in both simulators, latency 11; make c1-directed-before fails on packet 380 (13 cycles) and packet 13 (12 cycles) as it must
      - n/a
      - n/a
      - n/a
@@ -997,4 +997,14 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - 0 (74 of 368 windows)
      - 10761
+     - Packets between drop runs
+   * - ci-37
+     - 0ef538b
+     - CI in a clean clone passed in 16 min 37 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - Packets between drop runs
