@@ -13,10 +13,11 @@ endif
 SIM_MODELS := $(wildcard tb/models/*.v)
 SIM_BENCH  ?= tb/cso_model_pkg.sv tb/cso_tb.sv tb/cso_rtl_checks.sv
 SIM_TOP_RTL ?= rtl/cso.sv
+SIM_TOP     ?= cso_tb
 
-POPPY_FLAGS := --timescale 1ns/1ps --build-threads $(SIM_THREADS) --threads 1 --top cso_tb
+POPPY_FLAGS := --timescale 1ns/1ps --build-threads $(SIM_THREADS) --threads 1 --top $(SIM_TOP)
 
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module cso_tb -j $(SIM_THREADS) \
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps --top-module $(SIM_TOP) -j $(SIM_THREADS) \
 	--x-initial unique --x-assign unique \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT
 
@@ -48,12 +49,12 @@ endef
 sim:
 	$(call sim_runs,$(SIM_DIR)/poppy,poppy sim $(POPPY_FLAGS) --cache $(SIM_DIR)/poppy/cache $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH))
 
-$(SIM_DIR)/verilator/obj/Vcso_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+$(SIM_DIR)/verilator/obj/V$(SIM_TOP): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	@mkdir -p $(SIM_DIR)/verilator
 	verilator $(VERILATOR_FLAGS) -Mdir $(SIM_DIR)/verilator/obj $^ > $(SIM_DIR)/verilator/build.log 2>&1 \
 	  || (grep '%Error' $(SIM_DIR)/verilator/build.log | head -20; exit 1)
 
-sim-verilator: $(SIM_DIR)/verilator/obj/Vcso_tb
+sim-verilator: $(SIM_DIR)/verilator/obj/V$(SIM_TOP)
 	$(call sim_runs,$(SIM_DIR)/verilator,$<)
 
 # Neither simulator sets a parameter below the top, and the bench must not,
