@@ -426,7 +426,7 @@ design-check:
 
 # What CI runs on every landing
 check: tools-present design-check ci-flow equivalence early early-revb floorplan-check floorplan-check-faults \
-       own-checks own-checks-faults eco-changes-faults check-compact eco-check
+       own-checks own-checks-faults eco-changes-faults check-compact eco-check tcp-tunnels tcp-tunnels-fault
 
 # The compact derivative through placement: its placed checks, equivalence,
 # early sign-off and floorplan check, and each level's floorplan check on
@@ -442,6 +442,49 @@ check-compact: $(PLACED_DEF)
 # minutes.
 rtl-checks-faults:
 	@sh tests/cases/rtl_check_faults.sh
+
+# Tunnels in an outer TCP packet, from their own bench at three seeds in
+# both simulators. On a copy of the RTL whose outer TCP sum adds the inner
+# UDP protocol instead of taking it off, the bench must fail on the outer
+# TCP checksum in both.
+TUNNEL_TOP := cso_tcp_tunnel_tb
+TUNNEL_BENCH := tb/cso_model_pkg.sv tb/$(TUNNEL_TOP).sv
+TUNNEL_RUNS := tcp_tunnels tcp_tunnels:2 tcp_tunnels:3
+TUNNEL_DIR := build/tcp-tunnels
+TUNNEL_FAULT := tests/cases/tcp_tunnel_protocol_term.patch
+TUNNEL_FAULT_MISS := FAIL Tx out: packet [0-9]* (.*) byte [0-9]* in the outer TCP checksum
+
+.PHONY: tcp-tunnels tcp-tunnels-fault
+
+tcp-tunnels:
+	@mkdir -p $(TUNNEL_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory sim SIM_DIR=$(TUNNEL_DIR) SIM_TOP=$(TUNNEL_TOP) SIM_BENCH="$(TUNNEL_BENCH)" \
+	    SIM_TESTS="$(TUNNEL_RUNS)" > $(TUNNEL_DIR)/sim.txt 2>&1 || status=1; \
+	$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(TUNNEL_DIR) SIM_TOP=$(TUNNEL_TOP) SIM_BENCH="$(TUNNEL_BENCH)" \
+	    SIM_TESTS="$(TUNNEL_RUNS)" > $(TUNNEL_DIR)/verilator.txt 2>&1 || status=1; \
+	for simulator in sim verilator; do sed -n "s/^\(tcp_tunnels[:0-9]*: \(pass\|FAIL\)\)/$$simulator \1/p" \
+	    $(TUNNEL_DIR)/$$simulator.txt; done; \
+	[ $$status = 0 ] && echo "tcp_tunnels: PASS $(words $(TUNNEL_RUNS)) runs in both simulators" \
+	    || { tail -3 $(TUNNEL_DIR)/*.txt; echo "tcp_tunnels: FAIL"; exit 1; }
+
+tcp-tunnels-fault: $(TUNNEL_FAULT)
+	@rm -rf $(TUNNEL_DIR)-fault
+	@mkdir -p $(TUNNEL_DIR)-fault
+	@cp -r rtl $(TUNNEL_DIR)-fault/
+	@patch -s -p1 -d $(TUNNEL_DIR)-fault < $(TUNNEL_FAULT)
+	@status=0; \
+	$(MAKE) --no-print-directory sim SIM_DIR=$(TUNNEL_DIR)-fault SIM_TOP=$(TUNNEL_TOP) SIM_BENCH="$(TUNNEL_BENCH)" \
+	    SIM_RTL="$(addprefix $(TUNNEL_DIR)-fault/,$(RTL_FILES))" SIM_TESTS=tcp_tunnels > $(TUNNEL_DIR)-fault/sim.txt 2>&1; \
+	$(MAKE) --no-print-directory sim-verilator SIM_DIR=$(TUNNEL_DIR)-fault SIM_TOP=$(TUNNEL_TOP) SIM_BENCH="$(TUNNEL_BENCH)" \
+	    SIM_RTL="$(addprefix $(TUNNEL_DIR)-fault/,$(RTL_FILES))" SIM_TESTS=tcp_tunnels > $(TUNNEL_DIR)-fault/verilator.txt 2>&1; \
+	for simulator in sim verilator; do \
+	    line=$$(grep -h "^tcp_tunnels: " $(TUNNEL_DIR)-fault/$$simulator.txt); \
+	    echo "$$simulator $${line:-tcp_tunnels: no verdict}"; \
+	    echo "$$line" | grep -q "^tcp_tunnels: $(TUNNEL_FAULT_MISS)" || status=1; \
+	done; \
+	[ $$status = 0 ] && echo "tcp_tunnels_fault: PASS the bench fails on the outer TCP checksum in both simulators" \
+	    || { echo "tcp_tunnels_fault: FAIL the bench did not fail on the outer TCP checksum"; exit 1; }
 
 # Full sign-off of every level, from its routed layout, with its figures
 # added to runs/signoff.csv. One layout is built at a time, in an order that

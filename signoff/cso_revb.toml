@@ -53,6 +53,12 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# Tunnels in an outer TCP packet, which the main bench never builds
+[[extra_bench]]
+top = "cso_tcp_tunnel_tb"
+files = ["tb/cso_model_pkg.sv", "tb/cso_tcp_tunnel_tb.sv"]
+plusargs = ["+test=tcp_tunnels", "+test=tcp_tunnels +seed=2", "+test=tcp_tunnels +seed=3"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
