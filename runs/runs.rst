@@ -1008,3 +1008,73 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Packets between drop runs
+   * - tcp-fault-main-1
+     - 330bc13 with the fault
+     - the main bench's ten runs in the simulator on the RTL with ``tests/cases/tcp_tunnel_protocol_term.patch``: all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Tunnels in an outer TCP packet
+   * - tcp-tunnels-1
+     - 330bc13
+     - make tcp-tunnels tcp-tunnels-fault: three seeds pass in both simulators, and with the fault the bench fails on the outer TCP checksum in both
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Tunnels in an outer TCP packet
+   * - tcp-fault-check-1
+     - 330bc13
+     - make tcp-tunnels-fault with ``rtl_check_odd_offset.patch`` in place of the fault: fails as it must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Tunnels in an outer TCP packet
+   * - tcp-engines-1
+     - 330bc13
+     - the tunnel bench's three seeds in the simulator at ``SUM_ENGINES`` 2, 3 and 4: all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Tunnels in an outer TCP packet
+   * - design-tcp-1
+     - 330bc13's bench before its last edit
+     - sign-off design, bench, coverage and mutants checks of all seven levels with the tunnel bench, lock compared: all pass, lines 100%, branches 98.95% (98.67% at C1), mutants unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Tunnels in an outer TCP packet
+   * - design-tcp-2
+     - 330bc13
+     - the same checks of all seven levels in the clean clone of ci-40, lock not compared: all pass with the same figures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Tunnels in an outer TCP packet
+   * - ci-40
+     - 330bc13
+     - CI in a clean clone passed in 9 min 28 s, beside one sign-off design run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Tunnels in an outer TCP packet
