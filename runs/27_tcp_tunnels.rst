@@ -110,6 +110,18 @@ at C1), since no drawn mutant lies in lines 96 to 104 of
 ``cso_finalize.sv``. The mutants list names a run of the main bench for
 every caught mutant.
 
+Design-tcp-1 on revision C1, the longest of the seven (1 h 30 min beside
+the other runs)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        16 of 16 items passed, 5168 s
+    PASS  coverage     3 of 3 items passed, 5176 s
+    PASS  mutants      2 of 2 items passed, 5374 s
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+    figures: bench_throughput_gbps=544.1 bench_steady_start_ns=291.2 bench_steady_end_ns=4145.6 bench_latency_cycles=11
+    SIGNOFF PARTIAL cso_revc1 (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
 Not run
 -------
 

@@ -1078,3 +1078,13 @@ budgets, which include the reset paths to the Tx out handshake.
      - n/a
      - n/a
      - Tunnels in an outer TCP packet
+   * - ci-41
+     - dda3fa3
+     - CI in a clean clone passed in 8 min 24 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Tunnels in an outer TCP packet
